@@ -15,6 +15,7 @@ include scripts/checks.mk
 CI_STEPS = ci-lock ci-function ci-flow ci-equivalence ci-early ci-floorplan
 CI_RECORD = build/ci/steps.txt
 SIGNOFF_OUT = build/signoff
+SIGNOFF_CORES ?= $(THREADS)
 
 .PHONY: ci $(CI_STEPS)
 
@@ -59,6 +60,6 @@ ci-floorplan: ci-flow
 signoff:
 	$(MAKE) --no-print-directory route gds views route-picture
 	@status=0; \
-	  signoff run signoff/wme.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wme || status=1; \
+	  signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme || status=1; \
 	  $(MAKE) --no-print-directory -k reset-x scan-shift check-targets || status=1; \
 	  exit $$status
