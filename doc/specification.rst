@@ -695,7 +695,9 @@ stages that make the synchronous reset ``rst`` an ordinary timed net. A fall of 
 effect as follows:
 
 * The AXI valid and ready outputs are ANDed with the synchronizer output and
-  drop at once.
+  drop at once. The handshakes inside the fetch and write-back units are taken
+  from the registered valid and ready, so this asynchronous term reaches the
+  pins and no register.
 * ``par_ready`` and ``enc_valid`` come from clocked port registers, which
   clear at the first ``clk`` edge after the fall, so the neighbours never see
   them change between edges.
@@ -818,6 +820,14 @@ is frozen as:
      - (172.80, 86.40) to (345.60, 172.80) um
    * - L area, core of the L
      - 44,790 um^2, 43,675 um^2
+
+One RTL change has been made since the freeze. The crossing check of the
+first whole sign-off run found the AXI pin gating's asynchronous reset term
+reaching 242 registers of the fetch and write-back units through their
+handshakes, which could only be listed and not proved. Those handshakes are now
+taken from the registered valid and ready, and the term reaches the pins alone.
+The netlist then has 111,854 cells, of which 26,676 registers, and the outline
+stands.
 
 The notch holds no cell, wire or supply strap, and the LEF abstract is
 L-shaped. Signals route up to M7, and M8 and M9 carry power.

@@ -544,7 +544,9 @@ module wme_fetch
   logic ar_free;
   logic tag_room;
 
-  assign ar_accepted = ar_valid & axr_arready & reset_n_async;
+  // Handshakes inside take the registered valid and ready, so the reset gating's asynchronous
+  // term reaches only the pins. The fabric shares rst_n and moves no beat while it is low.
+  assign ar_accepted = ar_valid & axr_arready;
   // a new burst waits a cycle after the handshake, so arready drives only the valid flop
   assign ar_free = ~ar_valid;
   assign miss_load = ar_free & tag_room & (miss_state == MISS_BURSTS);
@@ -629,13 +631,13 @@ module wme_fetch
       beat_valid <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      beat_valid <= axr_rvalid & axr_rready;
+      beat_valid <= axr_rvalid & rready_q;
       read_error <= beat_valid & beat_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (axr_rvalid && axr_rready) begin
+    if (axr_rvalid && rready_q) begin
       beat_data <= axr_rdata;
       beat_error <= (axr_rresp != 2'b00);
       beat_last <= axr_rlast;

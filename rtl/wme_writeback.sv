@@ -59,9 +59,11 @@ module wme_writeback
   logic data_take;
   logic response_take;
 
-  assign address_take = axw_awvalid & axw_awready;
-  assign data_take = axw_wvalid & axw_wready;
-  assign response_take = axw_bvalid & axw_bready;
+  // Handshakes inside take the registered valid and ready, so the reset gating's asynchronous
+  // term reaches only the pins. The fabric shares rst_n and moves no beat while it is low.
+  assign address_take = awvalid_q & axw_awready;
+  assign data_take = wvalid_q & axw_wready;
+  assign response_take = axw_bvalid & bready_q;
 
   // tile address, three stages
   logic tile_take;

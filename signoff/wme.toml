@@ -59,8 +59,8 @@ reason = "rst_n asserts each reset synchronizer asynchronously and is released t
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_clk_reset.pipe", "u_fetch.*", "u_writeback.*"]
-reason = "the synchronizer outputs assert asynchronously: the reset pipeline samples one, and the AXI masters gate their pins with the others, and the same gated handshakes enable the registers behind them in the fetch and write-back units; the fabric shares rst_n and moves no beat while it is low, and the release is synchronous and timed"
+to = ["u_clk_reset.pipe"]
+reason = "the clk reset synchronizer's output asserts asynchronously and its own distribution stage samples it; rst is then an ordinary timed net, and the release through both synchronizer stages is synchronous"
 
 [[crossing]]
 scheme = "other"
