@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries signals only, so M5 reaches the mesh through stacked vias. The kit's deck wants wider
-# cut pitches above M6 than pdngen chooses (V6 spacing, and the M8/M9 arrays).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# cut pitches above M6 than pdngen chooses (V6 spacing, and the M8/M9 arrays). The stacks keep to
+# five cut rows, because a full-width array leaves 1.5 um tall M6 pads and M6 may be 640 nm at most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: their M4 supply pins under the M5 straps
