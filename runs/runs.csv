@@ -1,7 +1,10 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-first-placement,detail_place,-79.04,-9671.65,6.28,0.0995,,24361,110128,ccbf829
-second-placement,detail_place,-0.90,-0.90,18.82,0.0988,,24694,112405,ccbf829
-first-route,global_route,15.14,0.00,10.02,0,,25762,131199,2676f70
-first-route-macros-on-tracks,final,26.43,0.00,7.70,0,221,25727,130716,2676f70
-second-route,final,27.01,0.00,5.74,0,0,25532,129408,2676f70
-first-signoff,final,26.3,0.00,7.9,0,0,,131257,cc65c39
+run,stage,wns_ps,tns_ps,hold_ps,overflow,router_drc,deck_drc,area_um2,cells,commit
+first-placement,detail_place,-79.04,-9671.65,6.28,0.0995,,,24361,110128,ccbf829
+second-placement,detail_place,-0.90,-0.90,18.82,0.0988,,,24694,112405,ccbf829
+first-route,global_route,15.14,0.00,10.02,0,,,25762,131199,2676f70
+first-route-macros-on-tracks,final,26.43,0.00,7.70,0,221,,25727,130716,2676f70
+second-route,final,27.01,0.00,5.74,0,0,,25532,129408,2676f70
+first-signoff,final,26.3,0.00,7.9,0,0,,,131257,cc65c39
+second-signoff,final,30.2,0.00,8.1,0,0,428,25575,131264,efed7b4
+axi-handshake-route,final,40.22,0.00,3.85,0,0,,,129610,d7cbaa6
+grid-five-rows-route,final,52.08,0.00,6.78,0,0,,25578,129413,297fa4a
