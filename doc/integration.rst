@@ -56,7 +56,10 @@ other. The port budgets of the interface document count from the mean clock
 arrival at the block's registers. The chip must therefore balance its clock
 tree to that arrival, about 300 ps after the ``clk`` pin at SS (the exact
 insertion is in the timing views), and not to the pin itself. The port
-registers sit within 30 ps of the mean arrival.
+registers sit within 30 ps of the mean arrival. Hold inside the block closes
+with 5 ps to spare at FF, and flat timing at the chip can read a few
+picoseconds worse, so the chip's own hold check should include the block's
+paths.
 
 In scan shift both clock pins are driven by the tester at 100 MHz. Every scan
 chain stays within one clock domain, so shift timing does not depend on the

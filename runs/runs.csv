@@ -8,3 +8,4 @@ first-signoff,final,26.3,0.00,7.9,0,0,,,131257,cc65c39
 second-signoff,final,30.2,0.00,8.1,0,0,428,25575,131264,efed7b4
 axi-handshake-route,final,40.22,0.00,3.85,0,0,,,129610,d7cbaa6
 grid-five-rows-route,final,52.08,0.00,6.78,0,0,,25578,129413,297fa4a
+third-signoff,final,59.0,0.00,5.0,0,0,0,25417,129413,297fa4a

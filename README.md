@@ -11,45 +11,52 @@ L-shaped outline of 345.6 x 172.8 um less its northeast quarter.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wiring of run first-signoff; `make route-picture`
+The picture shows the signal wiring of run third-signoff; `make route-picture`
 draws it (`flow/route_picture.tcl`) into `build/wme/final/wme_small.png`.
 
-**The block is not signed off.** The table gives each target against the
-latest measurement, with the run record in `runs/` and the commit it came
-from; open items stand in `signoff/pending`.
+**The layout of commit 297fa4a is signed off**: the whole sign-off command
+ended in SIGNOFF PASS (run record third-signoff). The table gives each target
+against that run, with the run record in `runs/` and the commit it came from.
+The project's own open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass, also on the final netlist (gatesim 22 of 22) | first-signoff, cc65c39 |
-| Sustained cycles a block, reference mix | at most 24 | 23.10 | first-bench, 5c88d58 |
-| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | first-bench, 5c88d58 |
-| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least 0 | +26.3 ps (clk, sign-off) | first-signoff, cc65c39 |
-| Hold at FF | slack at least 0 | +9.9 ps func, +7.9 ps shift | first-signoff, cc65c39 |
-| Port registers from the mean clock arrival | within 30 ps | 7.0 ps (clk), 1.6 ps (hclk) | first-signoff, cc65c39 |
-| Clock insertion (plan) | about 300 ps | 331 ps at SS | first-signoff, cc65c39 |
-| SLVT share of cells | at most 28% | 2.5% | first-signoff, cc65c39 |
-| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.10% VDD, 1.08% VSS | first-signoff, cc65c39 |
-| Placed cells | about 50,000 (plan) | 112,027 synthesized, 131,257 routed | first-signoff, cc65c39 |
-| Starting utilization over the L | 53% | 53.4% from the netlist, 57.6% routed | first-signoff, cc65c39 |
-| Router violations | none | 0 | first-signoff, cc65c39 |
-| LVS, equivalence of the final netlist | pass | pass, pass | first-signoff, cc65c39 |
-| DRC | no class beyond a stock block's | run not finished | first-signoff, cc65c39 |
-| Scan: 16 chains through every flop | all shift | 16 chains, 3,072 checks, 0 failures | first-signoff, cc65c39 |
-| No control output unknown after reset | none | RTL passes; netlist fails one order outside the specification | first-signoff, cc65c39 |
-| Notch free of cells, wires and straps | none | one via at the inner corner (closed since e10455d) | first-signoff, cc65c39 |
+| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass, also on the synthesized and final netlists (gatesim 22 of 22) | third-signoff, 297fa4a |
+| Sustained cycles a block, reference mix | at most 24 | 23.10 | third-signoff, 297fa4a |
+| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | third-signoff, 297fa4a |
+| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least 0 | +59.0 ps (clk) | third-signoff, 297fa4a |
+| Hold at FF | slack at least 0 | +5.0 ps func, +5.0 ps shift | third-signoff, 297fa4a |
+| Port registers from the mean clock arrival | within 30 ps | 6.8 ps (clk), 2.6 ps (hclk) | third-signoff, 297fa4a |
+| Clock insertion (plan) | about 300 ps | 279 ps clk, 307 ps hclk at SS | third-signoff, 297fa4a |
+| SLVT share of cells | at most 28% | 4.0% | third-signoff, 297fa4a |
+| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.60% | third-signoff, 297fa4a |
+| Placed cells | about 50,000 (plan) | 111,846 synthesized, 129,413 routed | third-signoff, 297fa4a |
+| Starting utilization over the L | 53% | 53.4% from the frozen netlist, 57.1% routed | third-signoff, 297fa4a |
+| Router violations | none | 0 | third-signoff, 297fa4a |
+| LVS, equivalence and proof of the final netlist | pass | pass | third-signoff, 297fa4a |
+| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in a second draw | third-signoff, 297fa4a |
+| Clock-domain and reset crossings | each listed | 125 found, 4 listed with a reason and not proved | third-signoff, 297fa4a |
+| Lines and branches covered | at least 90% | 100%, 99.8% | third-signoff, 297fa4a |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | third-signoff, 297fa4a |
+| Scan: 16 chains through every flop | all shift | 16 chains, 3,072 checks, 0 failures | third-signoff, 297fa4a |
+| No control output unknown after reset | none | RTL passes; netlist fails one order outside the specification | third-signoff, 297fa4a |
+| Notch free of cells, wires and straps | none | 0, 0, 0 | third-signoff, 297fa4a |
 
-The first whole sign-off run passed every check that finished but crossings,
-which passes since 90fbaaa on the same layout; its DRC, clock, mutant, RTL and
-constraint checks were still running when this landed, so there is no verdict
-yet (run record first-signoff).
+Hold at FF is the thinnest margin, and a chip's flat timing can read a few
+picoseconds worse than the block alone. DRC is judged on a sample of the
+die's 10 um windows, a fifth at a time. The four-state reset check fails on
+the netlist when `rst_n` alone is the first reset after power-up, which the
+interface document does not allow, so it stays in as a listed miss.
 
 The RTL is frozen at commit cdfeed9, and with it the outline: side a =
 172.80 um, die box 345.60 x 172.80 um, notch from (172.80, 86.40) to the
 northeast corner. The planned size of about 50,000 cells was an estimate; the
 frozen RTL synthesizes to 112,027 cells, and the specification derives the
-outline from that count at 53.4% starting utilization.
+outline from that count at 53.4% starting utilization. One RTL change has been
+made since, for a finding of the crossing check (d7cbaa6, given with its reason
+in the specification).
 
 ## Documents
 
@@ -81,8 +88,9 @@ on a bad layout. It takes about 30 minutes on 4 threads.
 
 `make route gds views` builds the routed layout, its GDS and the hand-off
 views (LEF, Liberty at SS and FF, netlist, SPEF, constraints), and
-`make signoff` runs the whole sign-off command on them and then the project's
-own checks (`reset-x`, `scan-shift`, `check-targets`). Results go to `build/`,
+`make signoff` runs the whole sign-off command on them (on `SIGNOFF_CORES`
+cores, `THREADS` by default) and then the project's own checks (`reset-x`,
+`scan-shift`, `check-targets`). Results go to `build/`,
 which should be a link to a cache folder.
 
 The project needs the sign-off command `signoff` and the tools named in
