@@ -65,3 +65,12 @@ of cells, straps and wires, every flop a scan flop on a chain). The four-state r
 passed on the RTL in every order and on the netlist in every order but ``rst_n`` alone
 first after power-up, which the interface does not allow. That run stays in as a listed
 miss.
+
+Release bars
+------------
+
+The same layout then went through ``signoff run signoff/wme.toml -j 12 --release`` in 85
+minutes, which applies the release bars and compares the figures with runs/signoff.csv::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
