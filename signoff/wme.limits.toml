@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 placed cells; twice that as the ceiling
+# the plan's estimate of 50,000 placed cells, doubled; synthesized cells may
+# reach 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -99,3 +100,9 @@ driver = "BUFx4_ASAP7_75t_R"
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 24.0
+
+# outline fixed at RTL freeze: die box 345.60 x 172.80 um, side a = 172.80 um,
+# from 53% starting utilization over the L
+[[goal]]
+figure = "die_area_um2"
+max = 59720.0
