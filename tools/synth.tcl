@@ -30,6 +30,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# for the count of cells by unit only: the units keep their own level
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) ne ""} {
+  set_keep_hierarchy {*}$::env(KEEP_UNITS)
+}
+
 read_slang -top wme {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
