@@ -52,7 +52,7 @@ ci-early: ci-flow
 	$(call timed,signoff run signoff/wme.toml -j $(THREADS) --early $(BUILD_DIR)/global_place/wme.def --out $(SIGNOFF_OUT)/ci-early)
 
 ci-floorplan: ci-flow
-	$(call timed,$(MAKE) --no-print-directory check-floorplan check-floorplan-bad)
+	$(call timed,$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-gating check-gating-bad)
 
 # whole sign-off: the layout to GDS and its views, the sign-off command alone on the machine,
 # then the project's own checks; every part runs, and any failure fails the target
@@ -61,5 +61,6 @@ signoff:
 	$(MAKE) --no-print-directory route gds views route-picture
 	@status=0; \
 	  signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme || status=1; \
-	  $(MAKE) --no-print-directory -k reset-x scan-shift check-targets || status=1; \
+	  $(MAKE) --no-print-directory -k reset-x scan-shift check-targets check-gating check-gating-bad \
+	    check-stall check-stall-bad report-hold-buffers report-hold-buffers-bad || status=1; \
 	  exit $$status

@@ -33,6 +33,18 @@ $(BUILD_DIR)/synth/wme.v: $(STAMPS)/synth.sha
 	$(call synth_command,$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/log
 
+# cells and registers by unit, from a second synthesis that keeps each unit's own level; the flat
+# netlist above is the one that is laid out
+UNITS = wme_stall wme_regs wme_ingress wme_jnd wme_mark wme_fetch wme_window wme_interp wme_intra \
+  wme_fdct wme_quant wme_merge wme_dequant wme_idct wme_recon wme_writeback
+.PHONY: unit-cells
+unit-cells: $(BUILD_DIR)/units/cell_usage.txt $(BUILD_DIR)/synth/wme.v
+	tclsh scripts/unit_cells.tcl $(BUILD_DIR)/units/cell_usage.txt $(BUILD_DIR)/synth/cell_usage.txt
+
+$(BUILD_DIR)/units/cell_usage.txt: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	KEEP_UNITS="$(UNITS)" $(call synth_command,$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
 # layout stages, each reading the previous stage's database
 previous_floorplan = $(BUILD_DIR)/synth/wme.v
 previous_macros = $(BUILD_DIR)/floorplan/wme.odb

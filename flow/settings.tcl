@@ -97,6 +97,13 @@ proc load_stage {stage} {
   set_dont_use $::slvt_cells
 }
 
+# a layout from its DEF, for the checks that run in openroad
+proc read_layout {def_file} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+  read_def $def_file
+}
+
 # write a stage's database, and DEF for the open tools and the early sign-off
 proc save_stage {stage} {
   file mkdir $::build/$stage

@@ -3,9 +3,7 @@
 source flow/settings.tcl
 
 set def_file $::env(CHECK_DEF)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $def_file
+read_layout $def_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,9 +9,7 @@ set tree_fanout_most 64
 
 set def_file $::env(CHECK_DEF)
 foreach lib $slow_libs { read_liberty $lib }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $def_file
+read_layout $def_file
 
 set block [ord::get_db_block]
 set failures 0

@@ -1,7 +1,7 @@
 # Layout targets that the sign-off command does not measure
 
 # the newest layout, so the routed one once it exists
-TARGETS_DEF ?= $(shell ls -t $(wildcard $(addprefix $(BUILD_DIR)/,final/wme.def global_route/wme.def cts/wme.def detail_place/wme.def)) 2>/dev/null | head -1)
+TARGETS_DEF ?= $(shell ls -t $(wildcard $(addprefix $(BUILD_DIR)/,final/wme.def global_route/wme.def cts/wme.def detail_place/wme.def global_place/wme.def)) 2>/dev/null | head -1)
 TARGETS_DIR = $(BUILD_DIR)/targets
 
 .PHONY: check-targets check-targets-bad
@@ -37,3 +37,58 @@ check-targets-bad:
 	  grep -q "^FAIL  utilization_core " $(TARGETS_DIR)/floorplan_bad.log || missed="$$missed utilization_core"; \
 	  if [ -z "$$missed" ]; then echo "the checks failed the bad layouts, as they must"; \
 	  else echo "the checks passed the bad layouts on:$$missed"; exit 1; fi
+
+# Hold buffers by class, clock gating, and the stall and broadcast paths of the newest layout.
+# POWER_TSV may name the power table of a sign-off run on the same layout, and STALL_SPEF its SS
+# parasitics; without them the hold table has no power column and the stall paths use the layout's
+# own extraction.
+POWER_TSV ?=
+STALL_SPEF ?=
+.PHONY: report-hold-buffers report-hold-buffers-bad check-gating check-gating-bad check-stall check-stall-bad
+
+# $(1) is the script, $(2) the layout, $(3) the log; tool messages are left out of the output
+run_layout_script = CHECK_DEF=$(2) $(PICTURE) $(1) > $(3) 2>&1; \
+  status=$$?; grep -v -E '^\[|^  [A-Za-z0-9]+_ASAP7_75t_[A-Z]+$$|^Error' $(3) | grep -v '^$$'; exit $$status
+
+report-hold-buffers:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "layout $(TARGETS_DEF)"
+	@POWER_TSV=$(POWER_TSV) $(call run_layout_script,scripts/hold_buffers.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/hold_buffers.log)
+
+# the same layout with one hold buffer's output cut off must fail
+report-hold-buffers-bad:
+	@mkdir -p $(TARGETS_DIR)
+	perl -pe 'if (!$$done && /^    - \S+ \(/ && s/ \( hold\d+ Y \)//) { $$done = 1 }' $(TARGETS_DEF) > $(TARGETS_DIR)/wme_bad_hold.def
+	@if ( $(call run_layout_script,scripts/hold_buffers.tcl,$(TARGETS_DIR)/wme_bad_hold.def,$(TARGETS_DIR)/hold_buffers_bad.log) ) > /dev/null; \
+  then echo "the report passed a layout with a hold buffer driving nothing"; exit 1; \
+  else echo "the report failed the bad layout, as it must"; fi
+
+check-gating:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "layout $(TARGETS_DEF)"
+	@$(call run_layout_script,scripts/clock_gating.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/clock_gating.log)
+
+# the same layout with one quantizer register taken off its gate onto the clk port must fail
+check-gating-bad:
+	@mkdir -p $(TARGETS_DIR)
+	register=$$(grep -o -m1 'u_quant\.lookup_scale[^ ]*' $(TARGETS_DEF)) && test -n "$$register" && \
+	  REGISTER="$$register" perl -pe 's/\Q( $$ENV{REGISTER} CLK )\E//; s/^(    - clk \( PIN clk \))/$$1 ( $$ENV{REGISTER} CLK )/' \
+	  $(TARGETS_DEF) > $(TARGETS_DIR)/wme_bad_gating.def
+	@if ( $(call run_layout_script,scripts/clock_gating.tcl,$(TARGETS_DIR)/wme_bad_gating.def,$(TARGETS_DIR)/clock_gating_bad.log) ) > /dev/null; \
+  then echo "the check passed a layout with an ungated quantizer register"; exit 1; \
+  else echo "the check failed the bad layout, as it must"; fi
+
+check-stall:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "layout $(TARGETS_DEF)"
+	@CHECK_SPEF=$(STALL_SPEF) $(call run_layout_script,scripts/stall_timing.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/stall.log)
+
+# the functional constraints with a two-cycle path from a stall register must fail
+check-stall-bad:
+	@mkdir -p $(TARGETS_DIR)
+	cp $(SDC_FUNC) $(TARGETS_DIR)/wme_func_bad.sdc
+	echo 'set_multicycle_path 2 -setup -from [get_cells u_stall.run_se*]' >> $(TARGETS_DIR)/wme_func_bad.sdc
+	@if ( SDC_FUNC=$(TARGETS_DIR)/wme_func_bad.sdc CHECK_SPEF=$(STALL_SPEF) \
+  $(call run_layout_script,scripts/stall_timing.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/stall_bad.log) ) > /dev/null; \
+  then echo "the check passed a two-cycle stall path"; exit 1; \
+  else echo "the check failed the two-cycle stall path, as it must"; fi
