@@ -1,19 +1,22 @@
-# Layout flow of wme after detailed placement: scan stitching to routing, GDS and hand-off views.
+# Layout flow of wme after detailed placement: clock tree, scan stitching, repair and routing, GDS
+# and hand-off views.
 # As in flow/Makefile, each stage reads the previous stage's database, writes its own, and runs
 # again when the stamp of its inputs moves.
 
-BACKEND_STAGES = scan_stitch cts global_route detail_route final
+BACKEND_STAGES = cts scan_stitch repair global_route detail_route eco final
 BACKEND_SETTINGS = flow/backend_settings.tcl flow/backend.mk
 VIEWS = $(BUILD_DIR)/views
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: $(BACKEND_STAGES) route gds views lef liberty netlist spef sdc route-picture
 
-previous_scan_stitch = $(BUILD_DIR)/detail_place/wme.odb
-previous_cts = $(BUILD_DIR)/scan_stitch/wme.odb
-previous_global_route = $(BUILD_DIR)/cts/wme.odb
+previous_scan_stitch = $(BUILD_DIR)/cts/wme.odb
+previous_cts = $(BUILD_DIR)/detail_place/wme.odb
+previous_repair = $(BUILD_DIR)/scan_stitch/wme.odb
+previous_global_route = $(BUILD_DIR)/repair/wme.odb
 previous_detail_route = $(BUILD_DIR)/global_route/wme.odb
-previous_final = $(BUILD_DIR)/detail_route/wme.odb
+previous_eco = $(BUILD_DIR)/detail_route/wme.odb
+previous_final = $(BUILD_DIR)/eco/wme.odb
 
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(BUILD_DIR)/$(stage)/wme.odb))
 $(foreach stage,$(BACKEND_STAGES),$(eval $(STAMPS)/$(stage).sha: $(previous_$(stage))))

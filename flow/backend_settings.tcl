@@ -28,6 +28,13 @@ proc read_mode_constraints {mode file} {
   }
 }
 
+# The port budgets take a register at the mean clock arrival as their reference when the
+# constraints are read, so they are read again once the parasitics of a stage are in.
+proc reread_constraints {} {
+  read_mode_constraints func $::sdc_func
+  read_mode_constraints shift $::sdc_shift
+}
+
 # Behind a built tree the port budgets follow the mean clock arrival, so the flag is set before the SDC.
 proc load_corners {stage {tree_built 1}} {
   define_corners slow fast
@@ -58,6 +65,7 @@ proc load_corners {stage {tree_built 1}} {
 
 # clock tree
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_lead 1
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -71,8 +79,19 @@ set hclk_delay_stages_most 40
 set global_route_adjustment 0.25
 
 # timing repair after the tree
+# Before routing, hold is repaired only where it fails. The estimates of the clock wires read the
+# registers' clocks up to 20 ps later than the routed layout's extraction, so a margin there buys
+# hold cells that the routed layout does not need; the margin is taken on the routed layout.
+# Hold is repaired with the kit's delay cells, which give about 30 ps at FF for 1.4 times the area
+# of a BUFx2 that gives 10. They stay barred from every other repair, as in the stock list.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 0
+set hold_delay_cells {HB*xp67_ASAP7_75t_L}
+
+# Repair on the routed layout's extracted parasitics. The specification asks for 10 ps of hold at
+# FF in sign-off, whose extraction has read hold up to 3 ps worse than the flow's.
+set eco_setup_margin 0
+set eco_hold_margin 13.5
 
 # Registers whose data pins a port reaches, or whose outputs reach a port, as clock pins by name.
 proc port_registers {} {

@@ -1,7 +1,7 @@
-# Clock trees, then timing and hold repair at SS and FF
+# Clock trees, with the SRAM clock pins on the register tree and the hclk delay chain
 source flow/settings.tcl
 source flow/backend_settings.tcl
-load_corners scan_stitch 0
+load_corners detail_place 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -52,8 +52,22 @@ proc distance {iterm net} {
   expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
-# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf buffer on the same
-# parent net. Hung straight on the leaf, two banks slowed its registers by 40 ps.
+# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf buffer placed at the pin
+# and driven from the net macro_clock_lead levels above that leaf. Hung straight on the leaf, two
+# banks slowed its registers by 40 ps. The lead takes most of the SRAMs' 50 ps input hold off the
+# hold cells, and their input paths have over 100 ps of setup slack to give. Its wires load the
+# higher nets, which spreads the registers' arrivals at FF from 12 to 30 ps, and that cost no
+# hold cells on the routed layout.
+proc lead_net {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {![string match BUF* [[$driver getMaster] getName]] || $input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $net
+}
+
 foreach pair $macro_clocks {
   lassign $pair iterm root
   set nearest {}
@@ -62,17 +76,18 @@ foreach pair $macro_clocks {
     if {![llength $nearest] || $gap < [lindex $nearest 0]} { set nearest [list $gap $net] }
   }
   set leaf_buffer [[[lindex $nearest 1] getFirstOutput] getInst]
+  set source [lead_net [[$leaf_buffer findITerm A] getNet] $macro_clock_lead]
   set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_$name]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block clknet_$name]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lassign [$iterm getAvgXY] ok x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on its own %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] [expr {[lindex $nearest 0] / double($dbu)}]]
+  puts [format "%s/%s on its own %s from %s, beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$leaf_buffer getMaster] getName] [$source getName] [$leaf_buffer getName] [expr {[lindex $nearest 0] / double($dbu)}]]
 }
 
 # hclk latency
@@ -95,20 +110,9 @@ puts [format "hclk: %d delay stages, mean arrival %.1f ps against %.1f ps for cl
   $delay_stages [mean_clock_arrival hclk slow] $clk_mean]
 
 # Port budgets count from the mean arrival at the registers, which the tree has just set.
-read_mode_constraints func $sdc_func
-read_mode_constraints shift $sdc_shift
+reread_constraints
 estimate_parasitics -placement
 report_clock_arrivals $build/cts/clock.txt
 
-# repair in both modes at both corners; SLVT is allowed from here on
-unset_dont_use $slvt_cells
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-report_clock_arrivals $build/cts/clock.txt
 report_stage_timing $build/cts/timing.txt
 save_stage cts

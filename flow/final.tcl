@@ -1,7 +1,7 @@
 # Fill, the final database and DEF, then wire length and router violations
 source flow/settings.tcl
 source flow/backend_settings.tcl
-read_db $build/detail_route/$design.odb
+read_db $build/eco/$design.odb
 
 filler_placement $fill_cells
 global_connect

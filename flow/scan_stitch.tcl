@@ -1,7 +1,8 @@
-# Scan chains stitched by location on the placed design
+# Scan chains stitched by clock leaf and location, once the clock tree is built
 source flow/settings.tcl
 source flow/backend_settings.tcl
-load_stage detail_place
+load_corners cts
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,31 +49,56 @@ proc hilbert {order x y} {
 
 # The L is walked as two squares of side a, west then east. Each curve runs along the south
 # edge from its west corner to its east corner, so the two join into one path over the die.
-proc curve_position {inst} {
+proc curve_point {x y} {
   set cells [expr {1 << $::curve_order}]
-  lassign [$inst getLocation] x y
   set x [expr {double($x) / $::dbu}]
   set y [expr {double($y) / $::dbu}]
   set square [expr {$x >= $::side ? 1 : 0}]
-  set u [expr {min($cells - 1, int(($x - $square * $::side) / $::side * $cells))}]
-  set v [expr {min($cells - 1, int($y / $::side * $cells))}]
+  set u [expr {max(0, min($cells - 1, int(($x - $square * $::side) / $::side * $cells)))}]
+  set v [expr {max(0, min($cells - 1, int($y / $::side * $cells)))}]
   expr {$square * $cells * $cells + [hilbert $::curve_order $u $v]}
 }
+proc curve_position {inst} { curve_point {*}[$inst getLocation] }
 
-# scan flops by clock; synchronizer first stages stay out of the chains
+# Scan flops by clock, synchronizer first stages left out. A link between two leaves of the tree can
+# see their whole skew at FF, and then needs a hold buffer, so each leaf's flops stay together, and
+# the leaves follow the curve by the centre of their flops. Inside a leaf the flops go from the
+# latest clock arrival at FF to the earliest, so that each link's capture clock comes no later than
+# its launch clock.
 set domains {}
 set excluded {}
 foreach clock {clk hclk} {
-  set flops {}
+  set arrival {}
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] fast] {
+    dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] $time
+  }
+  set leaves {}
   foreach inst [clock_registers $clock] {
     if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
     if {[regexp $sync_first_stage [$inst getName]]} {
       lappend excluded $inst
       continue
     }
-    lappend flops [list [curve_position $inst] $inst]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  dict set domains $clock [lmap pair [lsort -integer -index 0 $flops] { lindex $pair 1 }]
+  set ordered {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [curve_point [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set members [lmap pair [lsort -real -decreasing -index 0 [lmap inst $members {
+      list [dict get $arrival [$inst getName]] $inst
+    }]] { lindex $pair 1 }]
+    lappend ordered [list $centre $leaf $members]
+  }
+  set flops {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] { lappend flops {*}[lindex $entry 2] }
+  dict set domains $clock $flops
 }
 set total [tcl::mathop::+ {*}[lmap {clock flops} $domains { llength $flops }]]
 
