@@ -6,7 +6,9 @@ The plan was reviewed twice before design work, each time by reviewers who had
 only the requirements and the plan and who worked concrete cases through it.
 Every fault they showed is listed below with its failing case, its severity, the
 fix now in the specification or the reason for none, and the run that covers
-it (a testbench run by name, or the timing runs).
+it (a testbench run by name, or the timing runs). Rows 17 to 21 come from a
+third reading, of the signed-off layout and its run records, for what a chip
+team would ask back before taking the block.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,59 @@ it (a testbench run by name, or the timing runs).
        data phase of an accepted access, and an access to the ``clk`` domain
        in reset gets ERROR.
      - reset_ahb
+   * - 17
+     - 3
+     - Hold at FF is +5.0 ps in both modes at sign-off (third sign-off run).
+       The flow repairs hold to 10 ps before routing and not after, and the
+       sign-off extraction reads hold about 3 ps worse than the flow's. Flat
+       timing at the chip can read a block's inner hold a few picoseconds
+       worse, which would leave the chip a hold miss.
+     - medium
+     - The specification asks for at least +10 ps of hold at FF in both modes
+       and +30 ps of setup at SS. A scripted stage (``eco``) repairs hold and
+       setup on the routed layout's extraction, in both modes at SS and FF,
+       places only the new cells and routes their nets again with no new
+       router violation.
+     - fourth sign-off run
+   * - 18
+     - 3
+     - The routed layout holds 10,781 hold buffers (877 um^2, 8% of the cells).
+       Of these, 6,933 sit on scan links between flops on different leaves
+       or gates, 1,148 on SRAM inputs, 1,029 on inputs and 1,594 on paths
+       between differently gated registers.
+     - medium
+     - Scan chains are stitched after the tree, a leaf at a time and inside a
+       leaf from the latest clock to the earliest. SRAMs are clocked one
+       buffer stage early. Hold is repaired with delay cells, and before
+       routing only where it fails, since the clock estimates there read late.
+     - hold buffer report, before and after (run record "Hold buffers")
+   * - 19
+     - 3
+     - The requirements ask that the stall and broadcast nets meet timing in
+       one cycle, and no run gives a figure for them or shows that no
+       exception covers them.
+     - low
+     - ``check-stall`` reports SS setup from ``enc_ready_q``, the four stall
+       registers and the strength, quantizer scale and seed registers to every
+       load, names the endpoints at the far ends of the L, and fails on a path
+       that is not timed in one cycle.
+     - ``check-stall``, ``check-stall-bad``
+   * - 20
+     - 3
+     - Clock gating throughout has no figure: neither the share of registers
+       behind a gate nor the reason for each ungated group is written down.
+     - low
+     - ``check-gating`` counts registers behind a gate and the gates, and
+       fails on an ungated register outside the listed groups, each of which
+       has its reason.
+     - ``check-gating``, ``check-gating-bad``
+   * - 21
+     - 3
+     - The specification gives no rate at 2 and 8 lanes, and no count by unit
+       that explains 112,000 cells against the planned 50,000.
+     - low
+     - The rate section derives 37.5 cycles a block at 2 lanes and 23.4 at 4
+       and 8, so 4 is the smallest count that meets the rate. A table of cells
+       and registers by unit comes from a synthesis that keeps the units'
+       levels.
+     - ``unit-cells``

@@ -190,6 +190,19 @@ for row and picture starts, window misses and bank conflicts. The workload run
 of the testbench measures the figure on a stream with the reference mix at full
 width.
 
+The lane count must divide the 64 levels of a block, so it can be 2, 4 or 8.
+With the intra block still charged 80 cycles, the average at each count is::
+
+   2 lanes  = 0.885 x 32 + 0.115 x 80                  = 37.5 a block
+   4 lanes  = 0.885 x 16 + 0.115 x 80                  = 23.4 a block
+   8 lanes  = 0.885 x 16 + 0.115 x 80                  = 23.4 a block
+
+Two lanes miss the 24.66 cycles available by half. At eight lanes a beat would
+carry 128 bits, but the coefficient delay moves one 64-bit word in and one out
+a cycle and the window gives one 8-pixel row a cycle, so an inter block still
+takes 16 cycles while the level path doubles. Four is therefore the smallest
+count that meets the rate, and the only one that gains from its width.
+
 Row starts cost nothing in steady state. The window holds its tile columns in a
 ring, and the refills for the first seven columns of the next row run under the
 last seven macroblocks of the current one.
@@ -720,9 +733,14 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift`` the tester drives both clock
 pins at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses
 each reset synchronizer so that the reset pins act directly. Every flop is on
-one of 16 scan chains (``scan_in[i]`` to ``scan_out[i]``), which are stitched
-by location after placement, except the first stages of the two-flop
-synchronizers and the reset synchronizers' own flops. The RTL ties ``scan_out``
+one of 16 scan chains (``scan_in[i]`` to ``scan_out[i]``), except the first
+stages of the two-flop synchronizers and the reset synchronizers' own flops.
+The chains are stitched once the clock tree is built. The flops of one leaf of
+the tree stay together on a chain, in order from the latest clock arrival at FF
+to the earliest, and the leaves follow a space-filling curve over the L. A link
+between two leaves can see their whole skew at FF, while a link inside a leaf
+captures no later than it launches, so this order leaves few scan links that
+need a hold cell for skew. The RTL ties ``scan_out``
 low until then. Every clock gate has its test enable on ``scan_en``, so shift
 clocks every flop.
 
@@ -736,6 +754,31 @@ Clock gates sit one level above the registers of each stage. The ``clk`` tree
 has about 300 ps of insertion and 30 ps of skew at the port registers, with the
 SRAM clock pins on the register tree. ``clk`` enters on the south edge below
 the inner corner.
+
+Each SRAM clock pin has a buffer of its own, driven from one level above the
+nearest leaf, so the SRAMs are clocked one buffer stage (about 20 ps at FF)
+before the registers around them. Their inputs need 50 ps of hold, which would
+otherwise take two or three hold buffers on every address and data pin, and
+their input paths have over 100 ps of setup slack to give. Their read data
+leave earlier by the same amount.
+
+Timing margins
+--------------
+
+Sign-off must show setup slack of at least +30 ps at SS and hold slack of at
+least +10 ps at FF, in both modes, on top of the uncertainties above. At the
+chip, flat timing across the block's border can read a block's inner hold a
+few picoseconds worse than the block alone, so a block that just meets hold
+leaves that risk to the chip.
+
+Before routing, the flow repairs hold only where it fails. The estimates of the
+clock wires there read the registers' clocks up to 20 ps later than the routed
+layout's extraction, so a margin on them buys hold cells that the routed layout
+does not need. The margin is taken after detailed routing, on the flow's own
+extraction, at 13.5 ps, because the sign-off extraction has read hold up to
+3 ps worse than the flow's. Hold is repaired with the kit's delay cells
+(HB1xp67 to HB4xp67), which give about three times the delay of a BUFx2 for
+1.4 times its area.
 
 Floorplan
 =========
@@ -828,6 +871,131 @@ handshakes, which could only be listed and not proved. Those handshakes are now
 taken from the registered valid and ready, and the term reaches the pins alone.
 The netlist then has 111,854 cells, of which 26,676 registers, and the outline
 stands.
+
+Size by unit
+------------
+
+The plan's 50,000 cells (10,000 flops and 40,000 other cells) assumed a datapath
+four samples wide. Only the level path is that wide. The drift and
+reconstruction paths work on one 8-pixel row a cycle, because the window gives
+one row a cycle and both transforms take whole rows, so they are twice the
+plan's width and add the row buffers of the transposes. They hold 74,428 cells,
+64% of the block. The level path (ingress, JND, mark and merge) holds 21,934,
+and the AXI masters, the AHB slave with its tables and the stall registers hold
+19,328 with the top level's own cells. Registers are 26,906 against the plan's
+10,000. Each row carries the 109-bit block descriptor through the transforms,
+the merge stage keeps two 64-level change buffers, and every table has a shadow
+and an active copy.
+
+The table comes from ``make unit-cells``, a second synthesis of the frozen RTL
+that keeps each unit's own level. Optimization stops at those borders, so its
+total is 3.4% above the flat netlist, which is the one laid out. Area includes
+the SRAMs.
+
+.. list-table:: Cells by unit (synthesis with the units' levels kept, SS)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells
+     - Registers
+     - Clock gates
+     - Area (um^2)
+   * - ``wme_window``
+     - 13,962
+     - 2,686
+     - 1
+     - 4,614
+   * - ``wme_interp``
+     - 14,964
+     - 3,561
+     - 1
+     - 2,215
+   * - ``wme_intra``
+     - 8,290
+     - 1,536
+     - 1
+     - 1,857
+   * - ``wme_fdct``
+     - 7,333
+     - 2,762
+     - 23
+     - 1,306
+   * - ``wme_quant``
+     - 7,177
+     - 1,050
+     - 4
+     - 1,016
+   * - ``wme_dequant``
+     - 3,706
+     - 623
+     - 4
+     - 528
+   * - ``wme_idct``
+     - 7,866
+     - 1,787
+     - 5
+     - 1,201
+   * - ``wme_recon``
+     - 11,130
+     - 2,526
+     - 1
+     - 3,023
+   * - ``wme_ingress``
+     - 3,077
+     - 881
+     - 1
+     - 723
+   * - ``wme_jnd``
+     - 3,308
+     - 728
+     - 1
+     - 466
+   * - ``wme_mark``
+     - 4,467
+     - 1,012
+     - 1
+     - 643
+   * - ``wme_merge``
+     - 11,082
+     - 2,967
+     - 1
+     - 1,614
+   * - ``wme_fetch``
+     - 9,385
+     - 2,264
+     - 0
+     - 1,340
+   * - ``wme_writeback``
+     - 4,876
+     - 1,151
+     - 0
+     - 692
+   * - ``wme_regs``
+     - 4,915
+     - 1,359
+     - 0
+     - 720
+   * - ``wme_stall``
+     - 11
+     - 5
+     - 0
+     - 2
+   * - top level
+     - 141
+     - 8
+     - 0
+     - 15
+   * - all units
+     - 115,690
+     - 26,906
+     - 44
+     - 21,973
+   * - flat netlist
+     - 111,854
+     - 26,676
+     - 44
+     - 21,885
 
 The notch holds no cell, wire or supply strap, and the LEF abstract is
 L-shaped. Signals route up to M7, and M8 and M9 carry power.
