@@ -9,3 +9,10 @@ second-signoff,final,30.2,0.00,8.1,0,0,428,25575,131264,efed7b4
 axi-handshake-route,final,40.22,0.00,3.85,0,0,,,129610,d7cbaa6
 grid-five-rows-route,final,52.08,0.00,6.78,0,0,,25578,129413,297fa4a
 third-signoff,final,59.0,0.00,5.0,0,0,0,25417,129413,297fa4a
+hb1,global_route,48.77,0.00,10.02,0,,,24928,122808,b1e6f2d
+hb2,eco,31.17,0.00,14.09,0,0,,25269,129093,b1e6f2d
+hb3,eco,40.33,0.00,14.16,0,0,,25193,128449,b1e6f2d
+hb4,eco,27.43,0.00,12.84,0,0,,25222,126396,b1e6f2d
+hb5,eco,23.29,0.00,14.29,0,0,,25226,126634,b1e6f2d
+hb6,eco,35.01,0.00,13.46,0,0,,25057,125107,b1e6f2d
+hb7,eco,44.13,0.00,12.78,0,0,,25108,124821,b1e6f2d
