@@ -90,10 +90,10 @@ foreach {group patterns} $groups {
   set worst {}
   set faults 0
   set far {}
-  foreach pin $ends {
-    set paths [find_timing_paths -from $clock_pins -to $pin -path_delay max -group_path_count 1]
-    if {![llength $paths]} { incr faults; puts "  no timed path to [get_full_name $pin]"; continue }
-    set path_end [lindex $paths 0]
+  set reached {}
+  foreach path_end [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    dict set reached [get_full_name $pin] 1
     if {![one_cycle $path_end]} { incr faults; puts "  not a one-cycle path: [get_full_name $pin]"; continue }
     set slack [sta::time_sta_ui [$path_end slack]]
     set class [endpoint_class $pin]
@@ -107,6 +107,9 @@ foreach {group patterns} $groups {
       }
     }
   }
+  foreach pin $ends {
+    if {![dict exists $reached [get_full_name $pin]]} { incr faults; puts "  no timed path to [get_full_name $pin]" }
+  }
   set count [llength $ends]
   result $group [expr {$count > 0 && $faults == 0}] "[llength $starts] registers, $count endpoints, $faults not timed in one cycle"
   if {$group in {run_parser run_nw run_se run_sw}} { lappend stall_classes {*}[dict keys $worst] }
@@ -114,6 +117,7 @@ foreach {group patterns} $groups {
     lassign $entry slack name
     result "  $class" [expr {$slack >= 0}] [format "worst setup slack %7.1f ps at %s" $slack $name]
   }
+  if {$group ni {enc_ready_q run_parser run_nw run_se run_sw}} continue
   dict for {side entry} $far {
     lassign $entry key slack name x y
     puts [format "      far %-4s endpoint at (%5.1f, %5.1f) um, slack %7.1f ps: %s" $side $x $y $slack $name]
