@@ -57,9 +57,10 @@ arrival at the block's registers. The chip must therefore balance its clock
 tree to that arrival, about 300 ps after the ``clk`` pin at SS (the exact
 insertion is in the timing views), and not to the pin itself. The port
 registers sit within 30 ps of the mean arrival. Hold inside the block closes
-with 5 ps to spare at FF, and flat timing at the chip can read a few
-picoseconds worse, so the chip's own hold check should include the block's
-paths.
+with at least 10 ps to spare at FF in both modes (13.6 ps in shift and 15.0 ps
+in func in the fourth sign-off run), which leaves room for the few picoseconds
+by which flat timing at the chip can read worse than the block alone. The
+chip's own hold check should still include the block's paths.
 
 In scan shift both clock pins are driven by the tester at 100 MHz. Every scan
 chain stays within one clock domain, so shift timing does not depend on the

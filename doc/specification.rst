@@ -740,9 +740,9 @@ the tree stay together on a chain, in order from the latest clock arrival at FF
 to the earliest, and the leaves follow a space-filling curve over the L. A link
 between two leaves can see their whole skew at FF, while a link inside a leaf
 captures no later than it launches, so this order leaves few scan links that
-need a hold cell for skew. The RTL ties ``scan_out``
-low until then. Every clock gate has its test enable on ``scan_en``, so shift
-clocks every flop.
+need a hold cell for skew. The RTL ties ``scan_out`` low until the chains are
+stitched. Every clock gate has its test enable on ``scan_en``, so shift clocks
+every flop.
 
 The two clock trees are separate on the chip and nothing balances them against
 each other, so no chain passes between the domains: fifteen chains hold the
@@ -756,11 +756,11 @@ SRAM clock pins on the register tree. ``clk`` enters on the south edge below
 the inner corner.
 
 Each SRAM clock pin has a buffer of its own, driven from one level above the
-nearest leaf, so the SRAMs are clocked one buffer stage (about 20 ps at FF)
-before the registers around them. Their inputs need 50 ps of hold, which would
-otherwise take two or three hold buffers on every address and data pin, and
-their input paths have over 100 ps of setup slack to give. Their read data
-leave earlier by the same amount.
+nearest leaf, so the SRAMs are clocked one buffer stage (16 to 27 ps at FF)
+before the registers around them. Their inputs need 50 ps of hold, which took
+1,148 hold buffers on their address and data pins while they were clocked with
+their leaf, and their input paths have over 100 ps of setup slack to give.
+Their read data leave earlier by the same amount.
 
 Timing margins
 --------------
@@ -777,8 +777,8 @@ layout's extraction, so a margin on them buys hold cells that the routed layout
 does not need. The margin is taken after detailed routing, on the flow's own
 extraction, at 13.5 ps, because the sign-off extraction has read hold up to
 3 ps worse than the flow's. Hold is repaired with the kit's delay cells
-(HB1xp67 to HB4xp67), which give about three times the delay of a BUFx2 for
-1.4 times its area.
+(HB1xp67 to HB4xp67). At FF and a light load HB4xp67 gives 29 ps against the
+11 ps of a BUFx2, in 1.4 times its area.
 
 Floorplan
 =========
