@@ -202,7 +202,7 @@ team would ask back before taking the block.
    * - 18
      - 3
      - The routed layout holds 10,781 hold buffers (877 um^2, 8% of the cells).
-       Of these, 6,933 sit on scan links between flops on different leaves
+       Of these, 6,879 sit on scan links between flops on different leaves
        or gates, 1,148 on SRAM inputs, 1,029 on inputs and 1,594 on paths
        between differently gated registers.
      - medium
@@ -210,7 +210,7 @@ team would ask back before taking the block.
        leaf from the latest clock to the earliest. SRAMs are clocked one
        buffer stage early. Hold is repaired with delay cells, and before
        routing only where it fails, since the clock estimates there read late.
-     - hold buffer report, before and after (run record "Hold buffers")
+     - ``report-hold-buffers`` before and after (run records "Hold buffers" and fourth sign-off run)
    * - 19
      - 3
      - The requirements ask that the stall and broadcast nets meet timing in
