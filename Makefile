@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/Makefile
 include flow/backend.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include scripts/checks.mk
@@ -58,9 +59,10 @@ ci-floorplan: ci-flow
 # then the project's own checks; every part runs, and any failure fails the target
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory route gds views route-picture
+	$(MAKE) --no-print-directory route gds views route-picture handoff
 	@status=0; \
 	  signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme || status=1; \
 	  $(MAKE) --no-print-directory -k reset-x scan-shift check-targets check-gating check-gating-bad \
-	    check-stall check-stall-bad report-hold-buffers report-hold-buffers-bad || status=1; \
+	    check-stall check-stall-bad report-hold-buffers report-hold-buffers-bad \
+	    check-abstract check-abstract-bad || status=1; \
 	  exit $$status

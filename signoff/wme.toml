@@ -75,3 +75,15 @@ modes = ["func"]
 from = ["u_regs.*"]
 to = ["scan_out"]
 reason = "the last flop of the hclk scan chain drives its scan output, which only shift mode uses, where both clocks come from one tester source"
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/wme/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/wme/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*_pin_order.txt"
+built = "build/wme/handoff/*_pin_order.txt"
