@@ -26,11 +26,11 @@ wire, supply strap or pin of the block. The LEF abstract is L-shaped.
    * - west, north half
      - parser (``par_``)
    * - notch, vertical inner edge
-     - ``enc_level[0]`` to ``enc_level[63]``, going north from 2 um above
-       the inner corner, 0.576 um apart
+     - ``enc_level[0]`` to ``enc_level[63]`` on M4, going north from
+       1.98 um above the inner corner, 0.576 um apart
    * - notch, horizontal inner edge
-     - going east from 2 um beside the inner corner, 0.72 um apart:
-       ``enc_valid``, ``enc_ready``, ``enc_header``, ``enc_first``,
+     - on M5, going east from 1.98 um beside the inner corner, 0.672 um
+       apart: ``enc_valid``, ``enc_ready``, ``enc_header``, ``enc_first``,
        ``enc_intra``, ``enc_qp``, ``enc_mode``, ``enc_avail``, ``enc_mvx``,
        ``enc_mvy``, ``enc_mean``, each bus least significant bit first
    * - south, under the window banks
@@ -44,8 +44,12 @@ wire, supply strap or pin of the block. The LEF abstract is L-shaped.
    * - south, below the inner corner
      - ``clk``
 
-Every re-encoder pin lies within 40 um of the inner corner. Signal pins are on
-M4 (horizontal edges) and M5 (vertical edges). The supply pins are the M9
+Every re-encoder pin lies within 40 um of the inner corner (the last ones at
+38.27 um and 36.92 um). The re-encoder's pin order is the table
+``handoff/wme_pin_order.txt``, which ``make handoff`` writes from the routed
+layout: each of the 117 pins in order, with its direction, edge, layer and
+distance from the inner corner. Signal pins are on M4 where the edge runs
+vertically and on M5 where it runs horizontally. The supply pins are the M9
 straps of the block's grid.
 
 Clocks and timing
@@ -54,17 +58,44 @@ Clocks and timing
 ``clk`` runs at 1.0625 GHz and ``hclk`` at 400 MHz, asynchronous to each
 other. The port budgets of the interface document count from the mean clock
 arrival at the block's registers. The chip must therefore balance its clock
-tree to that arrival, about 300 ps after the ``clk`` pin at SS (the exact
-insertion is in the timing views), and not to the pin itself. The port
-registers sit within 30 ps of the mean arrival. Hold inside the block closes
+tree to that arrival, and not to the pin itself. The timing views carry the
+exact insertion. In the fourth sign-off run the mean arrival was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 280.9 ps
+     - 210.4 ps
+     - 170.6 ps
+   * - ``hclk``
+     - 309.6 ps
+     - 228.2 ps
+     - 180.5 ps
+
+The port registers sit within 30 ps of the mean arrival (21.4 ps in that run).
+The SRAMs are clocked 16 to 27 ps before the registers at FF, which the timing
+views already contain. Hold inside the block closes
 with at least 10 ps to spare at FF in both modes (13.6 ps in shift and 15.0 ps
 in func in the fourth sign-off run), which leaves room for the few picoseconds
 by which flat timing at the chip can read worse than the block alone. The
 chip's own hold check should still include the block's paths.
 
-In scan shift both clock pins are driven by the tester at 100 MHz. Every scan
-chain stays within one clock domain, so shift timing does not depend on the
-skew between the two clock pins.
+In scan shift both clock pins are driven by the tester at 100 MHz, with
+``scan_en`` and ``test_mode`` at 1. Every scan chain stays within one clock
+domain, so shift timing does not depend on the skew between the two clock
+pins. Fifteen chains hold 1,771 or 1,772 ``clk`` flops each and one holds the
+98 ``hclk`` flops. Every scan flop inverts, and repair can add inverter pairs,
+so each chain's ``scan_out`` shows its bits either true or inverted. In the
+signed-off layout the ``hclk`` chain is chain 11, and chains 4, 9 and 11 give
+their bits true while the others invert them. The chain list of a build is
+``build/wme/scan_stitch/chains.txt``, and ``make scan-shift`` shifts a pattern
+through every chain of the routed netlist.
 
 Fabric
 ======
@@ -93,7 +124,10 @@ chroma goes to the re-encoder on its own path.
 Resets
 ======
 
-At power-up the chip must assert both ``rst_n`` and ``hresetn``. ``rst_n``
+At power-up the chip must assert both ``rst_n`` and ``hresetn``. The
+four-state reset check fails on the final netlist when ``rst_n`` alone is the
+first reset after power-up (``par_ready`` stays unknown, because the AHB side
+of the crossing is still unknown), so the chip must not rely on that order. ``rst_n``
 may assert asynchronously and must be held for at least two ``clk`` cycles. The AXI fabric ports that the block talks to must share ``rst_n``,
 because the block drops its AXI valid and ready outputs at once and the
 protocol resets both ends together. ``hresetn`` must be released in step with
@@ -107,14 +141,40 @@ Power
 
 The static IR drop limit of 3% on each rail covers the block alone, fed at its
 M9 supply pins. The chip's own grid drop adds to it, so the chip must budget
-its share above those pins. Each SRAM is taken at 3 mW at full rate.
+its share above those pins. Each SRAM is taken at 3 mW at full rate. In the
+fourth sign-off run the block drew 107.4 mW at TT on the reference mix (1.2 mW
+of it leakage, 14.5 mW in the clock network, 50.8 mW in the SRAMs), and the
+static drop was 1.60% (11.2 mV).
 
 Hand-off views
 ==============
 
-``make views`` builds the GDS, the L-shaped LEF abstract, Liberty timing
-views at SS and FF (each written with one corner loaded, from constraints
-without driving cells), the final netlist, SPEF for each corner and the
-constraints. The SRAM views are the kit's fakeram and fakeregfile macros,
-whose Liberty is typical only, so every figure that rests on them is an
-estimate.
+``make handoff`` builds the package under ``build/wme/handoff/``: the GDS,
+the L-shaped LEF abstract, the final netlist without fill and tap cells,
+Liberty timing models at SS and FF (each written with one corner loaded, from
+constraints without driving cells), SPEF for each corner (the kit has one set
+of extraction rules, so the two are equal), the constraints of both modes as
+read behind the tree, the re-encoder pin table and a manifest with each
+file's size, checksum, generator and commit. The GDS holds the SRAM macros as
+black boxes, since the kit has no layout for them. The LEF, both Liberty
+models and the pin table are also committed in ``handoff/``, and every whole
+sign-off run compares them with the ones just built. ``make check-abstract``
+holds the LEF to the routed layout and the netlist (ports, directions, edges,
+layers, the L-shaped outline and a notch free of obstructions).
+
+Known weaknesses
+================
+
+* The SRAM views are the kit's fakeram and fakeregfile macros, whose Liberty is
+  typical only, so every figure that rests on them is an estimate: the
+  timing of paths into and out of the SRAMs, their power and their share of
+  the IR drop.
+* The timing models have not yet been compared with the flat netlist's
+  timing in a chip context.
+* DRC is judged on a sample of the die's 10 um windows. Two draws (252 of 630
+  windows) have passed on the signed-off layout.
+* The four-state reset check fails on the netlist for ``rst_n`` alone first
+  after power-up (see Resets).
+* Two mutants of the RTL survive the testbench. Neither changes an output.
+* Hold closes at FF by 13.6 ps in shift and 15.0 ps in func. The margin costs
+  about 8,100 delay cells, 5,300 of them on scan links inside a clock leaf.

@@ -74,7 +74,7 @@ crossing check (d7cbaa6, given with its reason in the specification).
 - `doc/interface.rst`: ports, stream format, register map, memory layout,
   reset behaviour and the outcome wherever requests meet.
 - `doc/integration.rst`: what the chip must provide, the re-encoder pin
-  order and the hand-off views.
+  order, the hand-off package and the known weaknesses.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that
   decided something. Each row names the commit that holds its RTL and scripts;
@@ -102,6 +102,15 @@ cores, `THREADS` by default) and then the project's own checks (`reset-x`,
 `report-hold-buffers`, each also on a bad input where it can fail).
 `make unit-cells` counts cells by unit. Results go to `build/`, which should
 be a link to a cache folder.
+
+`make handoff` gathers the package for chip integration in `build/wme/handoff/`
+(GDS, LEF, netlist, Liberty and SPEF at SS and FF, constraints, the
+re-encoder pin table and a manifest); `doc/integration.rst` describes it. The
+LEF, both Liberty models and the pin table are committed in `handoff/`, and
+each whole sign-off run compares them with a new build. `make check-abstract`
+holds the LEF to the layout and the netlist. No release has been made yet: the
+timing models still lack a comparison with flat timing, and no `--release`
+run has been made on this layout.
 
 The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst`.
