@@ -215,6 +215,23 @@ The same two mutants survived as in the earlier runs (26 in the window's row cla
 write-back unit's response reset). Neither changes an output, and neither is answered with a
 test.
 
+Hand-off checks on the same layout
+----------------------------------
+
+After the run, ``make handoff`` (2976911) built the package from this layout in 24 seconds.
+``make check-abstract`` passed every item (646 signal ports alike in the LEF, the DEF and the
+netlist, by direction, layer and edge; supplies VDD and VSS; the 345.6 x 172.8 um box;
+obstructions on M1 to M7 over both arms and none in the notch) and failed both bad abstracts.
+With the committed views and the fault entries in place, two partial runs of the sign-off
+command on this layout passed::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  faults       3 of 3 items passed, 608 s
+
+The three faults are a window bank turned upside down (caught by ``check-targets``), a
+quantizer register clocked from the port (``check-gating``) and a re-encoder pin moved to
+another layer in the abstract (``check-abstract``).
+
 What was not run
 ----------------
 

@@ -87,3 +87,24 @@ built = "build/wme/handoff/*.lib"
 [[rebuilt]]
 committed = "handoff/*_pin_order.txt"
 built = "build/wme/handoff/*_pin_order.txt"
+
+[[fault]]
+name = "upside_down_bank"
+build = "sh tests/faults/upside_down_bank.sh"
+command = "make check-targets TARGETS_DEF=build/wme/final/wme.def"
+says = "FAIL  macro_orientation"
+needs = ["build/wme/final/wme.def"]
+
+[[fault]]
+name = "ungated_register"
+build = "sh tests/faults/ungated_register.sh"
+command = "make check-gating TARGETS_DEF=build/wme/final/wme.def"
+says = "fit no group"
+needs = ["build/wme/final/wme.def"]
+
+[[fault]]
+name = "abstract_layer"
+build = "sh tests/faults/abstract_layer.sh"
+command = "tclsh scripts/check_abstract.tcl build/wme/handoff/wme.lef build/wme/final/wme.def build/wme/handoff/wme.v"
+says = "FAIL  pins"
+needs = ["build/wme/final/wme.def", "build/wme/handoff/wme.v"]

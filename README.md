@@ -108,9 +108,11 @@ be a link to a cache folder.
 re-encoder pin table and a manifest); `doc/integration.rst` describes it. The
 LEF, both Liberty models and the pin table are committed in `handoff/`, and
 each whole sign-off run compares them with a new build. `make check-abstract`
-holds the LEF to the layout and the netlist. No release has been made yet: the
-timing models still lack a comparison with flat timing, and no `--release`
-run has been made on this layout.
+holds the LEF to the layout and the netlist. The sign-off configuration plants
+three faults in copies of the project (`tests/faults/`), one for each of the
+floorplan, clock gating and abstract checks, and each must be caught. No
+release has been made yet: the timing models still lack a comparison with flat
+timing, and no `--release` run has been made on this layout.
 
 The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst`.
