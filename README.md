@@ -96,10 +96,11 @@ also seen to fail on a bad layout. It takes about 25 minutes on 4 threads.
 
 `make route gds views` builds the routed layout, its GDS and the hand-off
 views (LEF, Liberty at SS and FF, netlist, SPEF, constraints), and
-`make signoff` runs the whole sign-off command on them (on `SIGNOFF_CORES`
-cores, `THREADS` by default) and then the project's own checks (`reset-x`,
-`scan-shift`, `check-targets`, `check-gating`, `check-stall`,
-`report-hold-buffers`, each also on a bad input where it can fail).
+`make signoff` builds those and the hand-off package, runs the whole
+sign-off command on them (on `SIGNOFF_CORES` cores, `THREADS` by default) and
+then the project's own checks (`reset-x`, `scan-shift`, `check-targets`,
+`check-gating`, `check-stall`, `report-hold-buffers`, `check-abstract`, each
+also on a bad input where it can fail).
 `make unit-cells` counts cells by unit. Results go to `build/`, which should
 be a link to a cache folder.
 
