@@ -171,8 +171,8 @@ Known weaknesses
   the IR drop.
 * The timing models have not yet been compared with the flat netlist's
   timing in a chip context.
-* DRC is judged on a sample of the die's 10 um windows. Two draws (252 of 630
-  windows) have passed on the signed-off layout.
+* DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
+  the 630 windows each have passed on the signed-off layout.
 * The four-state reset check fails on the netlist for ``rst_n`` alone first
   after power-up (see Resets).
 * Two mutants of the RTL survive the testbench. Neither changes an output.

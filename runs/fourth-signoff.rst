@@ -235,9 +235,9 @@ another layer in the abstract (``check-abstract``).
 What was not run
 ----------------
 
-DRC is judged on a sample of the die's 10 um windows. A second draw on the same layout
-(``--only drc --seed 1``, another 126 windows, 17 minutes) also passed, so 252 or fewer of
-the 630 windows have been checked. No ``--release`` run was made on this layout. Figures on
+DRC is judged on a sample of the die's 10 um windows. Two more draws on the same layout
+(``--only drc --seed 1`` and ``--seed 2``, 126 windows each, 17 and 29 minutes) also passed,
+so 378 or fewer of the 630 windows have been checked (draws may overlap). No ``--release`` run was made on this layout. Figures on
 paths through the SRAMs rest on their typical-only timing views and are estimates, and so
 are the SRAMs' share of the power and IR drop. The four-state reset check's miss stays in
 signoff/pending.

@@ -41,7 +41,7 @@ project's own open item stands in `signoff/pending`.
 | Starting utilization over the L | 53% | 53.4% from the frozen netlist, 56.1% routed | fourth-signoff, 6d4607f |
 | Router violations | none | 0 | fourth-signoff, 6d4607f |
 | LVS, equivalence and proof of the final netlist | pass | pass | fourth-signoff, 6d4607f |
-| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in a second draw | fourth-signoff, 6d4607f |
+| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws | fourth-signoff, 6d4607f |
 | Clock-domain and reset crossings | each listed | 125 found, 4 listed with a reason and not proved | fourth-signoff, 6d4607f |
 | Lines and branches covered | at least 90% | 100%, 99.8% | fourth-signoff, 6d4607f |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | fourth-signoff, 6d4607f |
