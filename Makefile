@@ -64,5 +64,5 @@ signoff:
 	  signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme || status=1; \
 	  $(MAKE) --no-print-directory -k reset-x scan-shift check-targets check-gating check-gating-bad \
 	    check-stall check-stall-bad report-hold-buffers report-hold-buffers-bad \
-	    check-abstract check-abstract-bad || status=1; \
+	    check-abstract check-abstract-bad check-timing-model check-timing-model-bad || status=1; \
 	  exit $$status

@@ -162,6 +162,56 @@ sign-off run compares them with the ones just built. ``make check-abstract``
 holds the LEF to the routed layout and the netlist (ports, directions, edges,
 layers, the L-shaped outline and a notch free of obstructions).
 
+Timing models
+=============
+
+The Liberty models are written by the router's ``write_timing_model`` with one
+corner loaded, from the functional constraints less their driving cells (a
+driving cell on the clock port would be counted into every arc). The router
+times the inputs of a cell that share one net as switching together by
+default, where the sign-off timer takes each input alone; on the block's few
+cells with tied inputs that made the models up to 10 ps pessimistic, so the
+models are written with each input timed alone. Each input arc holds the
+clock insertion and the derates of the constraints, so a chip that uses the
+model applies its own derates to its own cells only.
+
+``make check-timing-model`` times the block as one instance of each model in a
+context of ports with the constraints' clocks, drivers, loads, derates and
+port budgets, and compares it with the flat netlist and its SPEF at the same
+corner. The budgets take their reference from a register inside the block at
+the mean clock arrival, so in the context each budget is moved by that
+register's arrival in flat timing (late for setup, early for hold). On the
+layout of 6d4607f the two agree as follows.
+
+=========================  =====  =================  ==================
+Compared                   Ports  Median difference  Largest difference
+=========================  =====  =================  ==================
+Setup slack at SS          631    0.16 ps            0.70 ps
+Hold slack at FF           631    0.10 ps            0.42 ps
+Clock insertion, 2 clocks  8      0.05 ps            0.16 ps
+=========================  =====  =================  ==================
+
+The insertion in the models' clock tree path arcs is the earliest and latest
+register without derates (clk 231.0 to 308.4 ps at SS and 139.9 to 182.8 ps at
+FF, hclk 301.5 to 314.3 ps and 175.3 to 183.7 ps). With the derates flat timing
+reads clk 219.4 to 323.8 ps at SS and 132.9 to 191.9 ps at FF.
+
+Three ports are listed apart, because their setup paths end on ``set_max_delay
+-ignore_clock_latency`` bounds, which leave the clock insertion out, while a
+Liberty check arc holds it.
+
+================  ===============  ================  ==================
+Port              Flat setup (SS)  Model setup (SS)  Model less flat
+================  ===============  ================  ==================
+``rst_n``         165.9 ps         466.3 ps          +300.4 ps
+``scan_in[11]``   56.7 ps          342.7 ps          +286.0 ps
+``scan_out[11]``  411.9 ps         389.5 ps          -22.4 ps
+================  ===============  ================  ==================
+
+The check fails when any other port or clock differs by more than 2 ps, and
+it fails a copy of the FF model whose hold arc of ``par_level[0]`` is raised by
+20 ps. Every whole sign-off run plants that copy as a fault.
+
 Known weaknesses
 ================
 
@@ -169,8 +219,12 @@ Known weaknesses
   typical only, so every figure that rests on them is an estimate: the
   timing of paths into and out of the SRAMs, their power and their share of
   the IR drop.
-* The timing models have not yet been compared with the flat netlist's
-  timing in a chip context.
+* The timing models carry the block's clock insertion in every arc, so the
+  three ports whose paths the constraints bound with ``set_max_delay
+  -ignore_clock_latency`` (``rst_n``, and ``scan_in[11]`` and ``scan_out[11]``
+  of the hclk scan chain in func mode) read about 290 ps more setup slack on
+  ``rst_n`` and ``scan_in[11]`` from the model than in flat timing. Time these
+  three on the flat netlist (see Timing models).
 * DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
   the 630 windows each have passed on the signed-off layout.
 * The four-state reset check fails on the netlist for ``rst_n`` alone first

@@ -50,8 +50,9 @@ $(VIEWS)/wme.lef $(VIEWS)/wme.v $(VIEWS)/wme_slow.spef $(VIEWS)/wme_fast.spef $(
 	@mkdir -p $(VIEWS)
 	$(call router_command,flow/views.tcl,$(VIEWS)/views.log) || { tail -20 $(VIEWS)/views.log; exit 1; }
 
-$(VIEWS)/wme_%.lib: $(VIEWS)/wme_%.spef flow/timing_model.tcl $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
-	VIEW_CORNER=$* $(call router_command,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log) || \
+TIMING_MODEL_SETTINGS = tools/timing_model.tcl
+$(VIEWS)/wme_%.lib: $(VIEWS)/wme_%.spef flow/timing_model.tcl $(TIMING_MODEL_SETTINGS) $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+	VIEW_CORNER=$* TIMING_MODEL_SETTINGS=$(TIMING_MODEL_SETTINGS) $(call router_command,flow/timing_model.tcl,$(VIEWS)/timing_model_$*.log) || \
 	  { tail -20 $(VIEWS)/timing_model_$*.log; exit 1; }
 
 # picture of the routed layout, for the README

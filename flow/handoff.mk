@@ -43,3 +43,32 @@ check-abstract-bad: handoff
 	  grep -h "^FAIL" $(HANDOFF_BAD)/bad_layer.log $(HANDOFF_BAD)/bad_box.log; \
 	  if [ -z "$$missed" ]; then echo "the check failed both bad abstracts, as it must"; \
 	  else echo "the check passed a bad abstract:$$missed"; exit 1; fi
+
+# The Liberty models in a context of ports against the flat netlist with its SPEF: each port's setup
+# slack at SS and hold slack at FF, and each clock's insertion. The package is read as it stands, so
+# a damaged copy is checked as it is. The bad input is the FF model with the hold arc of
+# par_level[0] raised by 20 ps.
+TIMER = sta -no_splash -exit
+MODEL_DIR = $(BUILD_DIR)/timing_model
+model_side = MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_PACKAGE=$(HANDOFF) MODEL_LIB=$(3) \
+  MODEL_REFERENCE=$(MODEL_DIR)/flat_$(2).tsv MODEL_OUT=$(4) $(TIMER) scripts/timing_model_side.tcl > $(4).log 2>&1 \
+  || { grep -v '^Warning' $(4).log | tail -5; exit 1; }
+model_compare = tclsh scripts/timing_model_compare.tcl $(MODEL_DIR) $(HANDOFF)/wme_ss.lib $(1)
+
+.PHONY: check-timing-model check-timing-model-bad
+check-timing-model:
+	@mkdir -p $(MODEL_DIR)
+	@for corner in ss ff; do { $(call model_side,flat,$$corner,,$(MODEL_DIR)/flat_$$corner.tsv); } & done; wait
+	@test -s $(MODEL_DIR)/flat_ss.tsv && test -s $(MODEL_DIR)/flat_ff.tsv
+	@$(call model_side,model,ss,$(HANDOFF)/wme_ss.lib,$(MODEL_DIR)/model_ss.tsv)
+	@$(call model_side,model,ff,$(HANDOFF)/wme_ff.lib,$(MODEL_DIR)/model_ff.tsv)
+	@$(call model_compare,$(HANDOFF)/wme_ff.lib)
+
+check-timing-model-bad:
+	@test -s $(MODEL_DIR)/flat_ff.tsv || { echo "FAIL  no flat tables: run make check-timing-model first"; exit 1; }
+	sh tests/faults/model_hold_arc.sh $(HANDOFF)/wme_ff.lib $(MODEL_DIR)/wme_ff_bad.lib
+	@$(call model_side,model,ff,$(MODEL_DIR)/wme_ff_bad.lib,$(MODEL_DIR)/model_ff.tsv)
+	@if $(call model_compare,$(MODEL_DIR)/wme_ff_bad.lib) > $(MODEL_DIR)/bad.log; \
+	  then echo "the check passed a model with a hold arc 20 ps off"; exit 1; \
+	  else grep "^FAIL" $(MODEL_DIR)/bad.log; echo "the check failed the bad model, as it must"; fi
+	@$(call model_side,model,ff,$(HANDOFF)/wme_ff.lib,$(MODEL_DIR)/model_ff.tsv)

@@ -22,4 +22,7 @@ source $platform/setRC.tcl
 read_spef $views/${design}_$corner.spef
 set_propagated_clock [all_clocks]
 
+# the router's own settings for the model, kept with the tools
+source $::env(TIMING_MODEL_SETTINGS)
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

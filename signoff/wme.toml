@@ -88,6 +88,9 @@ built = "build/wme/handoff/*.lib"
 committed = "handoff/*_pin_order.txt"
 built = "build/wme/handoff/*_pin_order.txt"
 
+# Each of the project's own checks is seen to fail on a planted fault below. The hold-buffer report
+# and the bad inputs of the floorplan, gating, stall, abstract and model checks also run in
+# make signoff (the -bad targets), and the floorplan and gating ones in CI.
 [[fault]]
 name = "upside_down_bank"
 build = "sh tests/faults/upside_down_bank.sh"
@@ -108,3 +111,32 @@ build = "sh tests/faults/abstract_layer.sh"
 command = "tclsh scripts/check_abstract.tcl build/wme/handoff/wme.lef build/wme/final/wme.def build/wme/handoff/wme.v"
 says = "FAIL  pins"
 needs = ["build/wme/final/wme.def", "build/wme/handoff/wme.v"]
+
+[[fault]]
+name = "model_hold_arc"
+build = "sh tests/faults/model_hold_arc.sh"
+command = "make check-timing-model"
+says = "FAIL  par_level[0]"
+needs = ["build/wme/handoff/wme.v", "build/wme/handoff/wme_ss.spef", "build/wme/handoff/wme_ff.spef", "build/wme/handoff/wme_ss.lib", "build/wme/handoff/wme_ff.lib"]
+
+[[fault]]
+name = "stall_two_cycles"
+build = "sh tests/faults/stall_two_cycles.sh"
+command = "make check-stall TARGETS_DEF=build/wme/final/wme.def"
+says = "not a one-cycle path"
+needs = ["build/wme/final/wme.def"]
+
+[[fault]]
+name = "swapped_scan_link"
+build = "python3 tests/faults/swapped_scan_link.py"
+command = "make scan-shift"
+says = "chain 5: netlist has"
+needs = ["build/wme/final/wme.def", "build/wme/scan_stitch/chains.txt"]
+
+# The four-state reset check still fails on the netlist for rst_n alone after power-up (a listed
+# miss), so the fault is judged on the RTL orders, where a clean copy passes.
+[[fault]]
+name = "unreset_register"
+build = "patch -p1 -i tests/faults/unreset_register.patch"
+command = "make reset-x RESET_X_NETLIST="
+says = "enc_valid failed"

@@ -99,8 +99,8 @@ views (LEF, Liberty at SS and FF, netlist, SPEF, constraints), and
 `make signoff` builds those and the hand-off package, runs the whole
 sign-off command on them (on `SIGNOFF_CORES` cores, `THREADS` by default) and
 then the project's own checks (`reset-x`, `scan-shift`, `check-targets`,
-`check-gating`, `check-stall`, `report-hold-buffers`, `check-abstract`, each
-also on a bad input where it can fail).
+`check-gating`, `check-stall`, `report-hold-buffers`, `check-abstract`,
+`check-timing-model`, each also on a bad input where it can fail).
 `make unit-cells` counts cells by unit. Results go to `build/`, which should
 be a link to a cache folder.
 
@@ -109,11 +109,13 @@ be a link to a cache folder.
 re-encoder pin table and a manifest); `doc/integration.rst` describes it. The
 LEF, both Liberty models and the pin table are committed in `handoff/`, and
 each whole sign-off run compares them with a new build. `make check-abstract`
-holds the LEF to the layout and the netlist. The sign-off configuration plants
-three faults in copies of the project (`tests/faults/`), one for each of the
-floorplan, clock gating and abstract checks, and each must be caught. No
-release has been made yet: the timing models still lack a comparison with flat
-timing, and no `--release` run has been made on this layout.
+holds the LEF to the layout and the netlist, and `make check-timing-model`
+times the Liberty models in a context of ports against the flat netlist and its
+SPEF (setup at SS, hold at FF, clock insertion). The sign-off configuration
+plants seven faults in copies of the project (`tests/faults/`), one for each
+of the floorplan, clock gating, abstract, timing model, stall, scan shift and
+reset checks, and each must be caught. The reset fault is judged on the RTL
+alone, since the netlist already fails one order (the listed miss above).
 
 The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst`.
