@@ -181,7 +181,7 @@ port budgets, and compares it with the flat netlist and its SPEF at the same
 corner. The budgets take their reference from a register inside the block at
 the mean clock arrival, so in the context each budget is moved by that
 register's arrival in flat timing (late for setup, early for hold). On the
-layout of 6d4607f the two agree as follows.
+release 1.0 layout (670f9ec, run release-1.0) the two agree as follows.
 
 =========================  =====  =================  ==================
 Compared                   Ports  Median difference  Largest difference
@@ -226,7 +226,10 @@ Known weaknesses
   ``rst_n`` and ``scan_in[11]`` from the model than in flat timing. Time these
   three on the flat netlist (see Timing models).
 * DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
-  the 630 windows each have passed on the signed-off layout.
+  the 630 windows each have passed on the release layout, so 378 or fewer
+  windows have been checked.
+* The equivalence of the final netlist with the RTL leaves 1,348 of 81,036
+  compare points, in the dequantizer's products, to random simulation.
 * The four-state reset check fails on the netlist for ``rst_n`` alone first
   after power-up (see Resets).
 * Two mutants of the RTL survive the testbench. Neither changes an output.

@@ -17,3 +17,4 @@ hb5,eco,23.29,0.00,14.29,0,0,,25226,126634,b1e6f2d
 hb6,eco,35.01,0.00,13.46,0,0,,25057,125107,b1e6f2d
 hb7,eco,44.13,0.00,12.78,0,0,,25108,124821,b1e6f2d
 fourth-signoff,final,45.7,0.00,13.6,0,0,0,24952,126834,6d4607f
+release-1.0,final,45.7,0.00,13.6,0,0,0,24952,126834,670f9ec

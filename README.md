@@ -11,43 +11,49 @@ L-shaped outline of 345.6 x 172.8 um less its northeast quarter.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wiring of run fourth-signoff; `make route-picture`
-draws it (`flow/route_picture.tcl`) into `build/wme/final/wme_small.png`.
+The picture shows the signal wiring of the release 1.0 layout (run release-1.0,
+where `make route-picture` drew the same file as for fourth-signoff);
+`flow/route_picture.tcl` draws it into `build/wme/final/wme_small.png`.
 
-**The layout of commit 6d4607f is signed off**: the whole sign-off command,
-run on a layout rebuilt from synthesis in an empty build folder, ended in
-SIGNOFF PASS (run record fourth-signoff). The table gives each target against
-that run, with the run record in `runs/` and the commit it came from. The
-project's own open item stands in `signoff/pending`.
+**Release 1.0 is commit 670f9ec.** Its layout and hand-off package were built
+from synthesis in an empty build folder of a clean clone of that commit, and the
+whole sign-off command, run on them with `--release`, ended in SIGNOFF PASS, with
+the limits compared against the locked ones, every recorded figure compared
+against `runs/signoff.csv`, the four committed views equal to the ones built and
+all seven planted faults caught (run record release-1.0). The package passed
+`make check-abstract` and `make check-timing-model`, and three DRC draws passed on
+the layout. The table gives each target against that run, with the commit it
+came from. What is still open is listed under Open items below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass, also on the synthesized and final netlists (gatesim 22 of 22) | fourth-signoff, 6d4607f |
-| Sustained cycles a block, reference mix | at most 24 | 23.1 | fourth-signoff, 6d4607f |
-| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | fourth-signoff, 6d4607f |
-| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +45.7 ps (clk, the quantizer scale into its products) | fourth-signoff, 6d4607f |
-| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +15.0 ps func, +13.6 ps shift | fourth-signoff, 6d4607f |
-| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +284.3 ps (clock-gate enables +391.7, SRAM enables +435.3), quantizer scale +45.7, strength +57.2, seed +539.5 ps at SS; no path under an exception | fourth-signoff, 6d4607f (`check-stall`) |
-| Clock gating throughout | every ungated register has a reason | 80.5% of 26,676 registers behind 44 gates; 8 ungated groups, each with its reason | fourth-signoff, 6d4607f (`check-gating`) |
-| Hold cells (no target) | as few as the margin allows | 8,149 cells, 496 um2, 0.26 mW (10,781, 877 um2, 0.52 mW before) | fourth-signoff, 6d4607f (`report-hold-buffers`) |
-| Port registers from the mean clock arrival | within 30 ps | 16.0 ps (clk), 2.7 ps (hclk) | fourth-signoff, 6d4607f |
-| Clock insertion (plan) | about 300 ps | 281 ps clk, 310 ps hclk at SS | fourth-signoff, 6d4607f |
-| SLVT share of cells | at most 28% | 5.8% | fourth-signoff, 6d4607f |
-| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.60% | fourth-signoff, 6d4607f |
-| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | fourth-signoff, 6d4607f |
-| Placed cells | about 50,000 (plan) | 111,846 synthesized, 126,834 routed | fourth-signoff, 6d4607f |
-| Starting utilization over the L | 53% | 53.4% from the frozen netlist, 56.1% routed | fourth-signoff, 6d4607f |
-| Router violations | none | 0 | fourth-signoff, 6d4607f |
-| LVS, equivalence and proof of the final netlist | pass | pass | fourth-signoff, 6d4607f |
-| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws | fourth-signoff, 6d4607f |
-| Clock-domain and reset crossings | each listed | 125 found, 4 listed with a reason and not proved | fourth-signoff, 6d4607f |
-| Lines and branches covered | at least 90% | 100%, 99.8% | fourth-signoff, 6d4607f |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | fourth-signoff, 6d4607f |
-| Scan: 16 chains through every flop | all shift | 16 chains, 3,072 checks, 0 failures | fourth-signoff, 6d4607f |
-| No control output unknown after reset | none | RTL passes; netlist fails one order outside the specification | fourth-signoff, 6d4607f |
-| Notch free of cells, wires and straps | none | 0, 0, 0 | fourth-signoff, 6d4607f |
+| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass, also on the synthesized and final netlists (gatesim 22 of 22) | release-1.0, 670f9ec |
+| Sustained cycles a block, reference mix | at most 24 | 23.1 | release-1.0, 670f9ec |
+| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | release-1.0, 670f9ec |
+| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +45.7 ps (clk, the quantizer scale into its products) | release-1.0, 670f9ec |
+| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +15.0 ps func, +13.6 ps shift | release-1.0, 670f9ec |
+| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +284.3 ps (clock-gate enables +391.7, SRAM enables +435.3), quantizer scale +45.7, strength +57.2, seed +539.5 ps at SS; no path under an exception | release-1.0, 670f9ec (`check-stall`) |
+| Clock gating throughout | every ungated register has a reason | 80.5% of 26,676 registers behind 44 gates; 8 ungated groups, each with its reason | release-1.0, 670f9ec (`check-gating`) |
+| Hold cells (no target) | as few as the margin allows | 8,149 cells, 496 um2, 0.26 mW (10,781, 877 um2, 0.52 mW before) | release-1.0, 670f9ec (`report-hold-buffers`) |
+| Port registers from the mean clock arrival | within 30 ps | 16.0 ps (clk), 2.7 ps (hclk) | release-1.0, 670f9ec |
+| Clock insertion (plan) | about 300 ps | 281 ps clk, 310 ps hclk at SS | release-1.0, 670f9ec |
+| SLVT share of cells | at most 28% | 5.8% | release-1.0, 670f9ec |
+| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.60% | release-1.0, 670f9ec |
+| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | release-1.0, 670f9ec |
+| Placed cells | about 50,000 (plan) | 111,846 synthesized, 126,834 routed | release-1.0, 670f9ec |
+| Starting utilization over the L | 53% | 53.4% from the frozen netlist, 56.1% routed | release-1.0, 670f9ec |
+| Router violations | none | 0 | release-1.0, 670f9ec |
+| LVS, equivalence and proof of the final netlist | pass | pass | release-1.0, 670f9ec |
+| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws (seeds 3 and 4) | release-1.0, 670f9ec |
+| Clock-domain and reset crossings | each listed | 125 found, 4 listed with a reason and not proved | release-1.0, 670f9ec |
+| Lines and branches covered | at least 90% | 100%, 99.8% | release-1.0, 670f9ec |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | release-1.0, 670f9ec |
+| Scan: 16 chains through every flop | all shift | 16 chains, 3,072 checks, 0 failures | release-1.0, 670f9ec |
+| No control output unknown after reset | none | RTL passes; netlist fails one order outside the specification | release-1.0, 670f9ec |
+| Notch free of cells, wires and straps | none | 0, 0, 0 | release-1.0, 670f9ec |
+| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.70 ps, hold at FF 0.42 ps, insertion 0.16 ps at most; 3 ports on delay bounds listed apart | release-1.0, 670f9ec (`check-timing-model`) |
 
 The sign-off margins (+30 ps setup, +10 ps hold) are the specification's own,
 on top of the uncertainties, so that flat timing at the chip, which can read a
@@ -58,6 +64,33 @@ four-state reset check fails on the netlist when `rst_n` alone is the first
 reset after power-up, which the interface document does not allow, so it stays
 in as a listed miss. Figures on paths through the SRAMs rest on their
 typical-only timing views and are estimates.
+
+## Open items
+
+Every target in the table is met on the release layout except the reset row
+and the plan's cell count. What release 1.0 leaves open:
+
+- The four-state reset check fails on the final netlist in one order:
+  with `rst_n` alone first after power-up, `par_ready` stays unknown, since the
+  AHB side of the crossing is still unknown. The interface document requires
+  both resets at power-up. The miss stays in as a listed run (`signoff/pending`,
+  row `reset-x`).
+- The SRAM views are the kit's typical-only fakeram and fakeregfile macros, so
+  the timing of paths through the SRAMs, their power and their share of the IR
+  drop are estimates.
+- DRC is judged on samples: three draws of 126 of the 630 windows passed on
+  the release layout, so 378 or fewer windows have been checked.
+- The equivalence of the final netlist with the RTL leaves 1,348 of 81,036
+  compare points, in the dequantizer's products, to 20,000 random cycles.
+- Two mutants of the RTL survive the testbench; neither changes an output, and
+  neither has a test.
+- Three ports end on `set_max_delay -ignore_clock_latency` bounds, which the
+  Liberty models cannot express: the models read about 290 ps more setup slack
+  than flat timing on `rst_n` and `scan_in[11]`, and 22 ps less on
+  `scan_out[11]`. The chip must time these ports against the block's netlist
+  (`doc/integration.rst`, Timing models).
+- The plan's size of about 50,000 cells was an estimate; the design has 126,834
+  cells routed (see below).
 
 The RTL is frozen at commit cdfeed9, and with it the outline: side a =
 172.80 um, die box 345.60 x 172.80 um, notch from (172.80, 86.40) to the
