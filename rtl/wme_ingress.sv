@@ -366,6 +366,7 @@ module wme_ingress
 
   wme_sram_2p delay (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(delay_read & run),
     .read_address(delay_address),
     .read_data(delay_data),

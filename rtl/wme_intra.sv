@@ -100,6 +100,7 @@ module wme_intra
 
   wme_sram_sp topline (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(topline_enable),
     .write(topline_write),
     .address(topline_address),

@@ -220,6 +220,7 @@ module wme_recon
 
   wme_sram_sp wbuf0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(write_enable0 | read_enable0),
     .write(write_enable0),
     .address(write_enable0 ? write_address : {wbuf_slot[2:0], wbuf_word}),
@@ -229,6 +230,7 @@ module wme_recon
 
   wme_sram_sp wbuf1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(write_enable1 | read_enable1),
     .write(write_enable1),
     .address(write_enable1 ? write_address : {wbuf_slot[2:0], wbuf_word}),

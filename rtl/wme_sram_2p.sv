@@ -1,5 +1,6 @@
 module wme_sram_2p (
   input  logic clk,
+  input  logic test_enable,
   input  logic read_enable,
   input  logic [6:0] read_address,
   output logic [63:0] read_data,
@@ -8,13 +9,31 @@ module wme_sram_2p (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
   logic [63:0] macro_data;
   logic read_pending;
   logic [63:0] held;
 
+  // Each port draws its clock energy on every edge whatever its enable, so each is clocked only
+  // in cycles that use it.
+  wme_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_enable),
+    .gclk(read_clk)
+  );
+
+  wme_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_enable),
+    .gclk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
-    .wclk(clk),
+    .rclk(read_clk),
+    .wclk(write_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(macro_data),

@@ -1,5 +1,6 @@
 module wme_sram_sp (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write,
   input  logic [7:0] address,
@@ -7,12 +8,22 @@ module wme_sram_sp (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
   logic [63:0] macro_data;
   logic read_pending;
   logic [63:0] held;
 
-  fakeram_256x64 u_macro (
+  // The macro draws its clock energy on every edge whatever its enable, so it is clocked only in
+  // cycles that read or write.
+  wme_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gclk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -517,6 +517,7 @@ module wme_window
 
   wme_sram_sp bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .address(bank_address[0]),
@@ -526,6 +527,7 @@ module wme_window
 
   wme_sram_sp bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .address(bank_address[1]),
@@ -535,6 +537,7 @@ module wme_window
 
   wme_sram_sp bank2 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[2]),
     .write(bank_write[2]),
     .address(bank_address[2]),
@@ -544,6 +547,7 @@ module wme_window
 
   wme_sram_sp bank3 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[3]),
     .write(bank_write[3]),
     .address(bank_address[3]),
