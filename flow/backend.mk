@@ -21,8 +21,13 @@ previous_final = $(BUILD_DIR)/eco/wme.odb
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(BUILD_DIR)/$(stage)/wme.odb))
 $(foreach stage,$(BACKEND_STAGES),$(eval $(STAMPS)/$(stage).sha: $(previous_$(stage))))
 
+# the router's own hold repair options, which only the eco stage reads
+HOLD_REPAIR_SETTINGS = tools/hold_repair.tcl
+export HOLD_REPAIR_SETTINGS
+stage_tool_settings_eco = $(HOLD_REPAIR_SETTINGS)
+
 $(BACKEND_STAGES:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: FORCE
-	$(call stamp,$(previous_$*) flow/$*.tcl $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER))
+	$(call stamp,$(previous_$*) flow/$*.tcl $(stage_tool_settings_$*) $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER))
 
 $(BACKEND_STAGES:%=$(BUILD_DIR)/%/wme.odb): $(BUILD_DIR)/%/wme.odb: $(STAMPS)/%.sha
 	@mkdir -p $(@D)

@@ -65,7 +65,8 @@ proc load_corners {stage {tree_built 1}} {
 
 # clock tree
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_lead 1
+set macro_clock_lead 2
+set macro_clock_gate ICGx5_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -89,8 +90,9 @@ set hold_margin 0
 set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 
 # Repair on the routed layout's extracted parasitics. The specification asks for 10 ps of hold at
-# FF in sign-off, whose extraction has read hold up to 3 ps worse than the flow's.
-set eco_setup_margin 0
+# FF in sign-off, whose extraction has read hold up to 3 ps worse than the flow's, and 30 ps of
+# setup at SS, where the sign-off extraction has read up to 5 ps better.
+set eco_setup_margin 30
 set eco_hold_margin 13.5
 
 # Registers whose data pins a port reaches, or whose outputs reach a port, as clock pins by name.

@@ -8,14 +8,20 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
-# Their clock pins are taken off before the tree and put on a leaf of the register tree after it.
+# Each macro clock pin sits behind a clock gate of its own. The gate's clock pin is taken off
+# before the tree and put on a leaf of the register tree after it.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} continue
-    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_clocks [list $gate_clock [[$gate_clock getNet] getName] $iterm]
+    $gate_clock disconnect
   }
 }
 
@@ -52,12 +58,13 @@ proc distance {iterm net} {
   expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
-# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf buffer placed at the pin
-# and driven from the net macro_clock_lead levels above that leaf. Hung straight on the leaf, two
-# banks slowed its registers by 40 ps. The lead takes most of the SRAMs' 50 ps input hold off the
-# hold cells, and their input paths have over 100 ps of setup slack to give. Its wires load the
-# higher nets, which spreads the registers' arrivals at FF from 12 to 30 ps, and that cost no
-# hold cells on the routed layout.
+# Each SRAM clock gate is driven from the net macro_clock_lead levels above the nearest leaf of
+# the register tree, so the macro is clocked about one buffer level early. Hung straight on the
+# leaf, two banks slowed its registers by 40 ps. The lead takes most of the SRAMs' 50 ps input hold
+# off the hold cells, and their input paths have over 100 ps of setup slack to give. Its wires load
+# the higher nets, which spreads the registers' arrivals at FF from 12 to 30 ps. The gate is two
+# levels up and sized up to macro_clock_gate, because the RTL's ICGx2 on one level clocked the
+# macros 50 ps later than a leaf buffer at FF and took 529 more hold cells.
 proc lead_net {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [[$net getFirstOutput] getInst]
@@ -68,26 +75,20 @@ proc lead_net {net levels} {
   return $net
 }
 
-foreach pair $macro_clocks {
-  lassign $pair iterm root
+foreach entry $macro_clocks {
+  lassign $entry gate_clock root macro_pin
   set nearest {}
   foreach net [leaf_nets [$block findNet $root]] {
-    set gap [distance $iterm $net]
+    set gap [distance $gate_clock $net]
     if {![llength $nearest] || $gap < [lindex $nearest 0]} { set nearest [list $gap $net] }
   }
   set leaf_buffer [[[lindex $nearest 1] getFirstOutput] getInst]
   set source [lead_net [[$leaf_buffer findITerm A] getNet] $macro_clock_lead]
-  set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_$name]
-  [$buffer findITerm A] connect $source
-  set net [odb::dbNet_create $block clknet_$name]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lassign [$iterm getAvgXY] ok x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on its own %s from %s, beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[$leaf_buffer getMaster] getName] [$source getName] [$leaf_buffer getName] [expr {[lindex $nearest 0] / double($dbu)}]]
+  $gate_clock connect $source
+  [$gate_clock getInst] swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+  puts [format "%s/%s behind %s on %s, beside %s, %.1f um away" [[$macro_pin getInst] getName] \
+    [[$macro_pin getMTerm] getName] [[$gate_clock getInst] getName] [$source getName] [$leaf_buffer getName] \
+    [expr {[lindex $nearest 0] / double($dbu)}]]
 }
 
 # hclk latency

@@ -35,10 +35,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 global_route -start_incremental
 unset_dont_use $slvt_cells
-# A hold pass can leave a few ends short of the margin, so a second one takes them.
+# A hold pass can leave a few ends short of the margin, so a second one takes them. The router's
+# own options, kept with the tools, leave alone the ends that already meet the margin. Without
+# them the passes also padded those ends against coupling and variation, which no limit asks for,
+# and that was 4,980 of 8,833 hold cells (run record "SRAM clock gates").
+source $::env(HOLD_REPAIR_SETTINGS)
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 set_dont_use $hold_delay_cells
 repair_timing -setup -setup_margin $eco_setup_margin
 
