@@ -58,14 +58,26 @@ previous_detail_place = $(BUILD_DIR)/global_place/wme.odb
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(BUILD_DIR)/$(stage)/wme.odb))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(STAMPS)/$(stage).sha: $(previous_$(stage))))
 
+# the pins stage also reads the frozen pin table
+PINS_TABLE = flow/pins_frozen.txt
+export PINS_TABLE
+stage_inputs_pins = $(PINS_TABLE)
+
 $(STAMPS)/%.sha: FORCE
-	$(call stamp,$(previous_$*) flow/$*.tcl $(SETTINGS) $(SDC_FUNC),$(ROUTER))
+	$(call stamp,$(previous_$*) flow/$*.tcl $(stage_inputs_$*) $(SETTINGS) $(SDC_FUNC),$(ROUTER))
 
 $(BUILD_DIR)/%/wme.odb: $(STAMPS)/%.sha
 	@mkdir -p $(@D)
 	$(call router_command,flow/$*.tcl,$(@D)/log) || { tail -20 $(@D)/log; exit 1; }
 
 place: detail_place
+
+# pin table of a layout's pins stage, which the pins stage then holds; PINS_SOURCE names the run
+PINS_DEF ?= $(BUILD_DIR)/pins/wme.def
+PINS_SOURCE ?= this build
+.PHONY: freeze-pins
+freeze-pins:
+	PINS_DEF=$(PINS_DEF) PINS_SOURCE="$(PINS_SOURCE)" $(PICTURE) flow/freeze_pins.tcl
 
 # netlist of the globally placed layout, for the equivalence check
 $(BUILD_DIR)/global_place/wme.v: $(BUILD_DIR)/global_place/wme.odb flow/netlist.tcl

@@ -84,4 +84,30 @@ set_io_pin_constraint -pin_names [concat rst_n scan_en test_mode [ports scan_in*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 \
   -exclude top:$notch_x-$width -exclude right:$notch_y-$height
 
+# frozen pins
+# The rules above placed the pins of release 1.0, whose abstract went to the chip. The placer's
+# choice inside a region follows the netlist, so every pin is then moved to where the table of
+# that layout has it, and a port missing from the table, or a table row without a port, stops
+# the stage.
+set frozen {}
+set in [open $::env(PINS_TABLE)]
+while {[gets $in line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign $line name layer x y pin_width pin_height
+  dict set frozen $name [list $layer $x $y $pin_width $pin_height]
+}
+close $in
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+}
+foreach name $ports {
+  if {![dict exists $frozen $name]} { error "port $name is not in $::env(PINS_TABLE)" }
+  lassign [dict get $frozen $name] layer x y pin_width pin_height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+}
+foreach name [dict keys $frozen] {
+  if {$name ni $ports} { error "$::env(PINS_TABLE) names $name, which is no port" }
+}
+
 save_stage pins
