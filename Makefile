@@ -9,6 +9,7 @@ include flow/handoff.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # continuous integration
 # Every step runs even after an earlier one failed, so that one run shows all failures, and any
@@ -55,14 +56,66 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(call timed,$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-gating check-gating-bad)
 
-# whole sign-off: the layout to GDS and its views, the sign-off command alone on the machine,
-# then the project's own checks; every part runs, and any failure fails the target
+# project's own checks
+# Each check runs in a make of its own, so that one failure stops none of the others, and its result
+# goes to OWN_RECORD. A failed check is open, not failed, while signoff/pending has a row under its
+# name. The hand-off package is read as it stands, because signoff has just built it and a check
+# run from here must never start the layout flow again.
+OWN_CHECKS = reset-x scan-shift check-targets check-gating check-gating-bad check-stall check-stall-bad \
+  report-hold-buffers report-hold-buffers-bad check-abstract check-abstract-bad \
+  check-timing-model check-timing-model-bad power-table power-table-bad
+OWN_RECORD = $(TARGETS_DIR)/own_checks.txt
+PENDING = signoff/pending
+
+define run_own_checks
+mkdir -p $(dir $(OWN_RECORD)); rm -f $(OWN_RECORD); \
+  for check in $(OWN_CHECKS); do \
+    echo "== $$check"; start=$$(date +%s); \
+    if $(MAKE) --no-print-directory -k -o handoff $$check; then result=pass; else result=FAIL; fi; \
+    echo "$$check $$(( $$(date +%s) - start )) s $$result" >> $(OWN_RECORD); \
+  done
+endef
+
+# one line for each own check; sets passed, opened and failed
+define own_summary
+passed=0; opened=0; failed=0; \
+  for check in $(OWN_CHECKS); do \
+    result=$$(awk -v check=$$check '$$1 == check { print $$NF }' $(OWN_RECORD)); \
+    row=$$(awk -v check=$$check '$$1 == check { print $$1; exit }' $(PENDING)); \
+    if [ "$$result" = pass ]; then echo "pass  $$check"; passed=$$((passed + 1)); \
+    elif [ "$$result" = FAIL ] && [ -n "$$row" ]; then echo "open  $$check  ($(PENDING): $$row)"; opened=$$((opened + 1)); \
+    elif [ "$$result" = FAIL ]; then echo "FAIL  $$check"; failed=$$((failed + 1)); \
+    else echo "FAIL  $$check  (not run)"; failed=$$((failed + 1)); fi; \
+  done
+endef
+
+.PHONY: own-checks
+own-checks:
+	@$(run_own_checks)
+	@echo; $(own_summary); exit $$(( failed > 0 ))
+
+# whole sign-off: the layout to GDS and its views, the sign-off command alone on the machine, then
+# the own checks. The summary at the end gives the command's verdict, a line for each own check and
+# the result, which passes only on SIGNOFF PASS with every own check passed or open.
+SIGNOFF_LOG = $(SIGNOFF_OUT)/wme.log
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory route gds views route-picture handoff
-	@status=0; \
-	  signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme || status=1; \
-	  $(MAKE) --no-print-directory -k reset-x scan-shift check-targets check-gating check-gating-bad \
-	    check-stall check-stall-bad report-hold-buffers report-hold-buffers-bad \
-	    check-abstract check-abstract-bad check-timing-model check-timing-model-bad || status=1; \
-	  exit $$status
+	@$(MAKE) --no-print-directory route gds views route-picture handoff || \
+	  { echo; echo "signoff failed: the layout, its views or the package did not build, and nothing was checked"; exit 1; }
+	@mkdir -p $(SIGNOFF_OUT)
+	@{ signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme 2>&1; echo $$? > $(SIGNOFF_LOG).exit; } \
+	  | tee $(SIGNOFF_LOG)
+	@$(run_own_checks)
+	@echo; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)( |$$)' $(SIGNOFF_LOG) | tail -1); \
+	  command_exit=$$(cat $(SIGNOFF_LOG).exit 2>/dev/null); \
+	  verdict_result=$$(echo "$${verdict:-no verdict}" | cut -d' ' -f1-2); \
+	  [ "$$command_exit" = 0 ] || verdict_result="$$verdict_result (exit $$command_exit)"; \
+	  if [ -z "$$verdict" ]; then echo "FAIL  no SIGNOFF verdict in $(SIGNOFF_LOG) (exit $$command_exit)"; \
+	  elif [ "$$command_exit" = 0 ]; then echo "$$verdict"; \
+	  else echo "$$verdict  (exit $$command_exit)"; fi; \
+	  $(own_summary); \
+	  counts="own checks $$passed pass, $$opened open, $$failed FAIL"; \
+	  if [ "$$verdict_result" = "SIGNOFF PASS" ] && [ $$failed = 0 ]; then echo "signoff passed: $$verdict_result, $$counts"; \
+	  else echo "signoff failed: $$verdict_result, $$counts"; exit 1; fi

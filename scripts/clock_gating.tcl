@@ -21,7 +21,7 @@ set ungated_groups {
   {AXI write side} {u_writeback.*}
     "the AXI write side runs free, since the fabric's ready and responses arrive whether or not the pipeline stalls"
   {SRAM wrappers} {u_window.bank?.* u_recon.wbuf?.* u_intra.topline.* u_ingress.delay.*}
-    "the wrapper keeps the last read word, loaded by its own enable in the cycle after a read, on the free clock of its macro, whose enable already carries the stall"
+    "the wrapper loads the last read word in the cycle after a read, when the macro's own clock gate may already be shut, and its enable carries the stall"
   {AHB slave and registers} {u_regs.*}
     "the AHB slave runs on hclk, and the register file takes writes whether or not the pipeline stalls"
 }

@@ -133,9 +133,15 @@ views (LEF, Liberty at SS and FF, netlist, SPEF, constraints), and
 sign-off command on them (on `SIGNOFF_CORES` cores, `THREADS` by default) and
 then the project's own checks (`reset-x`, `scan-shift`, `check-targets`,
 `check-gating`, `check-stall`, `report-hold-buffers`, `check-abstract`,
-`check-timing-model`, each also on a bad input where it can fail).
-`make unit-cells` counts cells by unit. Results go to `build/`, which should
-be a link to a cache folder.
+`check-timing-model`, `power-table`, each also on a bad input where it can fail).
+Every own check runs even after another has failed, and `make own-checks` runs
+them alone on an existing build. The output ends with a summary of the sign-off
+command's verdict line, one line for each own check (`pass`, `FAIL`, or `open`
+for a failed check that `signoff/pending` lists under its name) and a closing
+line. `make signoff` exits with 0 only when the verdict is SIGNOFF PASS and
+every own check passed or is open. Any other verdict, a missing verdict or a
+`FAIL` fails it. `make unit-cells` counts cells by unit. Results go to
+`build/`, which should be a link to a cache folder.
 
 `make handoff` gathers the package for chip integration in `build/wme/handoff/`
 (GDS, LEF, netlist, Liberty and SPEF at SS and FF, constraints, the
