@@ -8,7 +8,10 @@ Every fault they showed is listed below with its failing case, its severity, the
 fix now in the specification or the reason for none, and the run that covers
 it (a testbench run by name, or the timing runs). Rows 17 to 21 come from a
 third reading, of the signed-off layout and its run records, for what a chip
-team would ask back before taking the block.
+team would ask back before taking the block. Row 22 is the change that gates
+the SRAM clocks for power, which answers the SRAM row of the power table in the
+specification, and rows 23 and 24 come from a fourth reading, of that change,
+by a reviewer who had only the requirements, the plan and the change.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +244,42 @@ team would ask back before taking the block.
        and registers by unit comes from a synthesis that keeps the units'
        levels.
      - ``unit-cells``
+   * - 22
+     - 4
+     - On the reference workload the eight SRAMs draw 26.8 mW (release 1.0,
+       run release-1.0) besides the 3 mW each that the specification adds,
+       because the kit's model charges 1.345 pJ on every clock edge whatever
+       the enable. The window banks are enabled in 46% of the cycles, the
+       write-back buffers in 34%, the top-edge line in 4% and each port of
+       the coefficient delay in 69%.
+     - medium
+     - Each SRAM wrapper clocks its macro through a clock gate of its own,
+       enabled by the macro's enable (the register file has one for each
+       port), with ``scan_en`` as the test enable. The wrapper's held word
+       stays on the free clock.
+     - all bench runs (every SRAM access passes the gated clock, and the
+       outputs stay bit-exact) and the power check of release 1.1
+   * - 23
+     - 4
+     - The SRAM clocks are gated in their wrappers, and the RTL's ICGx2 hung
+       where the lead buffer stood drives the 25 fF macro clock pin 14 ps
+       slower at FF (41 against 27 ps). Hold at FF from
+       ``u_recon.edge_bottom[57]`` to the top-edge line's ``wd_in[57]`` falls
+       from 16.1 to 5.2 ps, 20 SRAM input pins fall under +10 ps, and the
+       lead that kept the SRAM inputs nearly free of hold cells is gone.
+     - medium
+     - The tree stage sizes each SRAM gate to ICGx5 and hangs it two levels
+       above the nearest leaf, so the macros keep a lead on their registers.
+     - ``report-hold-buffers`` (class SRAM input) and the sign-off run of
+       release 1.1
+   * - 24
+     - 4
+     - With the SRAM clocks gated, the specification, the clock gating
+       check's reason for the wrapper registers and row 18 still describe a
+       free-running SRAM clock on a buffer of its own, and no document says
+       that the macro clocks are gated.
+     - low
+     - The specification describes the gates, their cell and lead and the
+       measured arrival, and the check's reason says that the wrapper loads
+       the held word while the macro's gate may be shut.
+     - ``check-gating``

@@ -1062,3 +1062,105 @@ M4 supply pins. The static IR drop is at most 3% on each rail (19 mV at 0.63 V)
 at the workload's power, with 3 mW for each SRAM (24 mW for the eight). The
 analysis feeds the supply at the block's M9 pins. The chip's own grid drop adds
 to this, so the chip budgets its share above those pins.
+
+Power at the workload
+---------------------
+
+The sign-off command's power check simulates the final netlist on the
+reference workload (test ``workload``, seed 1, 189.3 us) and reads the power at
+TT in the ``func`` mode at the signed-off period. Release 1.0 drew 107.4 mW
+there (run release-1.0). ``make power-table`` splits a run's figure by group
+and by unit from the command's instance table, and fails when the table does
+not add up to the figure.
+
+.. list-table:: Release 1.0 by group (run release-1.0)
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Group
+     - mW
+     - Share
+   * - SRAM macros, the kit's model
+     - 26.8
+     - 25.0%
+   * - SRAM macros, 3 mW each added by the specification
+     - 24.0
+     - 22.3%
+   * - registers (sequential)
+     - 32.9
+     - 30.7%
+   * - clock tree and gates
+     - 14.5
+     - 13.5%
+   * - logic (combinational)
+     - 9.2
+     - 8.5%
+   * - of all the above, leakage
+     - 1.2
+     - 1.1%
+
+.. list-table:: Release 1.0 by unit, the largest (run release-1.0)
+   :header-rows: 1
+   :widths: 30 15 20 15
+
+   * - Unit or class
+     - Registers
+     - Registers at the full clock rate
+     - mW
+   * - ``u_window`` (4 SRAMs)
+     - 2,594
+     - 2,594
+     - 15.5
+   * - clock tree
+     - 0
+     - 0
+     - 14.4
+   * - ``u_recon`` (2 SRAMs)
+     - 2,526
+     - 2,526
+     - 9.3
+   * - ``u_ingress`` (coefficient delay)
+     - 838
+     - 838
+     - 7.0
+   * - unnamed logic of the flat netlist
+     - 0
+     - 0
+     - 6.6
+   * - ``u_interp``
+     - 3,561
+     - 3,561
+     - 5.5
+   * - ``u_intra`` (top-edge line)
+     - 1,536
+     - 1,536
+     - 4.9
+   * - ``u_merge``
+     - 2,967
+     - 2,967
+     - 3.9
+   * - ``u_fetch``
+     - 2,169
+     - 2,169
+     - 2.9
+
+The causes behind the large shares are these:
+
+* The kit's SRAM model charges 1.345 pJ on each clock edge whatever the
+  enable, so each macro drew 2.86 mW (the register file 5.71 mW on two clock
+  pins) though the window banks are enabled in 46% of the cycles, the
+  write-back buffers in 34%, the top-edge line in 4% and each port of the
+  coefficient delay in 69%.
+* 20,512 of the 26,676 registers see every clock edge, at about 1.3 uW each
+  (27.8 mW). The stage gates of the stream units open on the stall alone,
+  which the workload never asserts, and the AXI units and the register file
+  have no gate. Only the transforms and the quantizers gate on their data.
+* The clock tree's 1,225 buffers (mostly BUFx12) drive those registers on
+  every edge. They fall with the registers that are gated below them.
+* The 8,149 hold cells drew 0.26 mW, so they matter for area, not power.
+
+Release 1.1 gates each SRAM clock with the macro's enable, in the wrapper,
+which answers the first cause. Gating the stream stages on their valid data
+would answer the second, and is not done, because it changes the enable of
+every stage; the stream is idle in about 31% of the cycles, which bounds that
+saving at roughly 8 mW for the registers with a little more in the tree.

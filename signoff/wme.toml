@@ -14,6 +14,12 @@ sdc = ["constraints/wme_func.sdc"]
 name = "shift"
 sdc = ["constraints/wme_shift.sdc"]
 
+# Release 1.1 takes the power on the reference workload to 10% below release 1.0's 107.4 mW
+# (run release-1.0), at the same mode, corner and period.
+[[goal]]
+figure = "power_mw"
+max = 96.6
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
