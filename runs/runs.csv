@@ -18,3 +18,8 @@ hb6,eco,35.01,0.00,13.46,0,0,,25057,125107,b1e6f2d
 hb7,eco,44.13,0.00,12.78,0,0,,25108,124821,b1e6f2d
 fourth-signoff,final,45.7,0.00,13.6,0,0,0,24952,126834,6d4607f
 release-1.0,final,45.7,0.00,13.6,0,0,0,24952,126834,670f9ec
+sg1,eco,44.84,0.00,14.36,0,0,,,127030,a31e085
+sg2,eco,29.65,0.00,14.70,0,,,,126998,a31e085
+sg3,final,36.4,0.00,10.8,0,0,,24795,122018,e7ca838
+sg4,final,62.7,0.00,11.8,0,0,0,24683,120873,ccede97
+release-1.1,final,62.7,0.00,11.8,0,0,0,24683,120873,250d095
