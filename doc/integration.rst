@@ -59,7 +59,7 @@ Clocks and timing
 other. The port budgets of the interface document count from the mean clock
 arrival at the block's registers. The chip must therefore balance its clock
 tree to that arrival, and not to the pin itself. The timing views carry the
-exact insertion. In the fourth sign-off run the mean arrival was:
+exact insertion. In the release 1.1 sign-off run the mean arrival was:
 
 .. list-table::
    :header-rows: 1
@@ -70,19 +70,19 @@ exact insertion. In the fourth sign-off run the mean arrival was:
      - TT
      - FF
    * - ``clk``
-     - 280.9 ps
-     - 210.4 ps
-     - 170.6 ps
+     - 295.1 ps
+     - 220.1 ps
+     - 178.0 ps
    * - ``hclk``
-     - 309.6 ps
-     - 228.2 ps
-     - 180.5 ps
+     - 321.1 ps
+     - 237.1 ps
+     - 187.4 ps
 
-The port registers sit within 30 ps of the mean arrival (21.4 ps in that run).
-The SRAMs are clocked 16 to 27 ps before the registers at FF, which the timing
-views already contain. Hold inside the block closes
-with at least 10 ps to spare at FF in both modes (13.6 ps in shift and 15.0 ps
-in func in the fourth sign-off run), which leaves room for the few picoseconds
+The port registers sit within 30 ps of the mean arrival (24.2 ps at SS in that
+run). The SRAM clocks are gated and clocked about 20 to 40 ps before the
+registers at FF, which the timing views already contain. Hold inside the block
+closes with at least 10 ps to spare at FF in both modes (11.8 ps in shift and
+13.4 ps in func in the release 1.1 sign-off run), which leaves room for the few picoseconds
 by which flat timing at the chip can read worse than the block alone. The
 chip's own hold check should still include the block's paths.
 
@@ -92,8 +92,10 @@ domain, so shift timing does not depend on the skew between the two clock
 pins. Fifteen chains hold 1,771 or 1,772 ``clk`` flops each and one holds the
 98 ``hclk`` flops. Every scan flop inverts, and repair can add inverter pairs,
 so each chain's ``scan_out`` shows its bits either true or inverted. In the
-signed-off layout the ``hclk`` chain is chain 11, and chains 4, 9 and 11 give
-their bits true while the others invert them. The chain list of a build is
+release 1.1 layout the ``hclk`` chain is chain 12, and chains 3, 9 and 12 give
+their bits true while the others invert them. Release 1.0 had the ``hclk``
+chain on chain 11 and chains 4, 9 and 11 true, so a test program written for
+it must take the new assignment. The chain list of a build is
 ``build/wme/scan_stitch/chains.txt``, and ``make scan-shift`` shifts a pattern
 through every chain of the routed netlist.
 
@@ -142,9 +144,12 @@ Power
 The static IR drop limit of 3% on each rail covers the block alone, fed at its
 M9 supply pins. The chip's own grid drop adds to it, so the chip must budget
 its share above those pins. Each SRAM is taken at 3 mW at full rate. In the
-fourth sign-off run the block drew 107.4 mW at TT on the reference mix (1.2 mW
-of it leakage, 14.5 mW in the clock network, 50.8 mW in the SRAMs), and the
-static drop was 1.60% (11.2 mV).
+release 1.1 sign-off run the block drew 92.9 mW at TT on the reference mix
+(1.2 mW of it leakage, 14.5 mW in the clock network, 36.5 mW in the SRAMs, of
+which 24.0 mW is the 3 mW a macro), and the static drop was 1.30%. Release
+1.0 drew 107.4 mW on the same workload. The SRAM clocks are gated by their
+enables, so the SRAM share follows how often the macros are read and written,
+and a workload with more window misses or intra blocks draws more.
 
 Hand-off views
 ==============
@@ -181,20 +186,20 @@ port budgets, and compares it with the flat netlist and its SPEF at the same
 corner. The budgets take their reference from a register inside the block at
 the mean clock arrival, so in the context each budget is moved by that
 register's arrival in flat timing (late for setup, early for hold). On the
-release 1.0 layout (670f9ec, run release-1.0) the two agree as follows.
+release 1.1 layout (250d095, run release-1.1) the two agree as follows.
 
 =========================  =====  =================  ==================
 Compared                   Ports  Median difference  Largest difference
 =========================  =====  =================  ==================
-Setup slack at SS          631    0.16 ps            0.70 ps
-Hold slack at FF           631    0.10 ps            0.42 ps
-Clock insertion, 2 clocks  8      0.05 ps            0.16 ps
+Setup slack at SS          631    0.16 ps            0.71 ps
+Hold slack at FF           631    0.15 ps            0.40 ps
+Clock insertion, 2 clocks  8      0.07 ps            0.21 ps
 =========================  =====  =================  ==================
 
 The insertion in the models' clock tree path arcs is the earliest and latest
-register without derates (clk 231.0 to 308.4 ps at SS and 139.9 to 182.8 ps at
-FF, hclk 301.5 to 314.3 ps and 175.3 to 183.7 ps). With the derates flat timing
-reads clk 219.4 to 323.8 ps at SS and 132.9 to 191.9 ps at FF.
+register without derates (clk 212.0 to 324.8 ps at SS and 123.9 to 195.2 ps at
+FF, hclk 316.3 to 326.3 ps and 184.6 to 190.1 ps). With the derates flat timing
+reads clk 201.4 to 341.0 ps at SS and 117.7 to 205.0 ps at FF.
 
 Three ports are listed apart, because their setup paths end on ``set_max_delay
 -ignore_clock_latency`` bounds, which leave the clock insertion out, while a
@@ -203,9 +208,9 @@ Liberty check arc holds it.
 ================  ===============  ================  ==================
 Port              Flat setup (SS)  Model setup (SS)  Model less flat
 ================  ===============  ================  ==================
-``rst_n``         165.9 ps         466.3 ps          +300.4 ps
-``scan_in[11]``   56.7 ps          342.7 ps          +286.0 ps
-``scan_out[11]``  411.9 ps         389.5 ps          -22.4 ps
+``rst_n``         165.9 ps         480.7 ps          +314.8 ps
+``scan_in[12]``   73.6 ps          373.9 ps          +300.3 ps
+``scan_out[12]``  409.7 ps         383.4 ps          -26.2 ps
 ================  ===============  ================  ==================
 
 The check fails when any other port or clock differs by more than 2 ps, and
@@ -221,17 +226,17 @@ Known weaknesses
   the IR drop.
 * The timing models carry the block's clock insertion in every arc, so the
   three ports whose paths the constraints bound with ``set_max_delay
-  -ignore_clock_latency`` (``rst_n``, and ``scan_in[11]`` and ``scan_out[11]``
-  of the hclk scan chain in func mode) read about 290 ps more setup slack on
-  ``rst_n`` and ``scan_in[11]`` from the model than in flat timing. Time these
+  -ignore_clock_latency`` (``rst_n``, and ``scan_in[12]`` and ``scan_out[12]``
+  of the hclk scan chain in func mode) read about 300 ps more setup slack on
+  ``rst_n`` and ``scan_in[12]`` from the model than in flat timing. Time these
   three on the flat netlist (see Timing models).
 * DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
-  the 630 windows each have passed on the release layout, so 378 or fewer
+  the 630 windows each have passed on the release 1.1 layout, so 378 or fewer
   windows have been checked.
-* The equivalence of the final netlist with the RTL leaves 1,348 of 81,036
+* The equivalence of the final netlist with the RTL leaves 1,358 of 81,045
   compare points, in the dequantizer's products, to random simulation.
 * The four-state reset check fails on the netlist for ``rst_n`` alone first
   after power-up (see Resets).
 * Two mutants of the RTL survive the testbench. Neither changes an output.
-* Hold closes at FF by 13.6 ps in shift and 15.0 ps in func. The margin costs
-  about 8,100 delay cells, 5,300 of them on scan links inside a clock leaf.
+* Hold closes at FF by 11.8 ps in shift and 13.4 ps in func. The margin costs
+  3,244 delay cells, 1,096 of them on scan links inside a clock leaf.

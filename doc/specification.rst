@@ -755,12 +755,18 @@ has about 300 ps of insertion and 30 ps of skew at the port registers, with the
 SRAM clock pins on the register tree. ``clk`` enters on the south edge below
 the inner corner.
 
-Each SRAM clock pin has a buffer of its own, driven from one level above the
-nearest leaf, so the SRAMs are clocked one buffer stage (16 to 27 ps at FF)
-before the registers around them. Their inputs need 50 ps of hold, which took
+Each SRAM clock pin sits behind a clock gate of its own in the SRAM wrapper,
+enabled by the macro's enable, so a macro is clocked only in cycles that read
+or write it (the register file has a gate for each port). The kit's model
+charges its clock energy on every edge whatever the enable, so this saves
+about 14 mW on the reference workload. The tree stage sizes these gates to
+ICGx5 and drives each from two levels above the nearest leaf, so the SRAMs are
+clocked ahead of the registers around them (about 20 to 40 ps at FF on the
+tree's estimates in run sg4). Their inputs need 50 ps of hold, which took
 1,148 hold buffers on their address and data pins while they were clocked with
 their leaf, and their input paths have over 100 ps of setup slack to give.
-Their read data leave earlier by the same amount.
+Their read data leave earlier by the same amount. The wrapper's held word stays
+on the free clock, since it loads in the cycle after a read.
 
 Timing margins
 --------------
@@ -776,7 +782,10 @@ clock wires there read the registers' clocks up to 20 ps later than the routed
 layout's extraction, so a margin on them buys hold cells that the routed layout
 does not need. The margin is taken after detailed routing, on the flow's own
 extraction, at 13.5 ps, because the sign-off extraction has read hold up to
-3 ps worse than the flow's. Hold is repaired with the kit's delay cells
+3 ps worse than the flow's. Only the ends under the margin are repaired, and
+ends that meet it get no padding. Setup is repaired there to +30 ps, since a
+repair aimed at 0 leaves a path that meets timing only what the sizer's area
+recovery leaves it. Hold is repaired with the kit's delay cells
 (HB1xp67 to HB4xp67). At FF and a light load HB4xp67 gives 29 ps against the
 11 ps of a BUFx2, in 1.4 times its area.
 
@@ -864,11 +873,14 @@ is frozen as:
    * - L area, core of the L
      - 44,790 um^2, 43,675 um^2
 
-One RTL change has been made since the freeze. The crossing check of the
+Two RTL changes have been made since the freeze. The crossing check of the
 first whole sign-off run found the AXI pin gating's asynchronous reset term
 reaching 242 registers of the fetch and write-back units through their
 handshakes, which could only be listed and not proved. Those handshakes are now
 taken from the registered valid and ready, and the term reaches the pins alone.
+For release 1.1 each SRAM wrapper clocks its macro through a clock gate of its
+own, which answers the SRAM row of the power table (Power at the workload, and
+design review row 22). The gates add no port or register and leave the outline as it is.
 The netlist then has 111,854 cells, of which 26,676 registers, and the outline
 stands.
 
@@ -1160,7 +1172,11 @@ The causes behind the large shares are these:
 * The 8,149 hold cells drew 0.26 mW, so they matter for area, not power.
 
 Release 1.1 gates each SRAM clock with the macro's enable, in the wrapper,
-which answers the first cause. Gating the stream stages on their valid data
-would answer the second, and is not done, because it changes the enable of
-every stage; the stream is idle in about 31% of the cycles, which bounds that
-saving at roughly 8 mW for the registers with a little more in the tree.
+which answers the first cause. It draws 92.9 mW on the same workload (run
+release-1.1), with 12.5 mW in the SRAMs' own model, against a target of
+96.6 mW, 10% below release 1.0. The same release repairs hold on the routed
+layout only where it misses the margin, which took the hold cells from 8,149
+to 3,244 (0.11 mW). Gating the stream stages on their valid data
+would answer the second. It is not done, because it changes the enable of
+every stage. The stream is idle in about 31% of the cycles, which bounds that
+saving at roughly 8 mW for the registers, with a little more in the tree.
