@@ -19,7 +19,9 @@ The picture shows the signal wiring of the release 1.1 layout (run release-1.1);
 the cycles that read or write it, which takes the power on the reference
 workload from 107.4 mW to 92.9 mW against a target of 96.6 mW, and keeps every
 target that release 1.0 met, with the same outline, pins, pin order and
-register map. Its layout and hand-off package were built from synthesis in an
+register map. The scan chains were stitched again on the new layout, and the
+`hclk` chain is now chain 12 (chain 11 in release 1.0), which the integration
+notes give with each chain's polarity. Its layout and hand-off package were built from synthesis in an
 empty build folder of a clean clone, and the whole sign-off command, run on them
 with `--release`, ended in SIGNOFF PASS, with
 the limits, the testbench and its locked data compared against the locked ones,
@@ -125,6 +127,10 @@ and the plan's cell count. What release 1.1 leaves open:
   gates of the stream units open on the stall alone. Gating them on valid data
   would save up to about 8 mW and is not done (specification, Power at the
   workload).
+- `make signoff` with its new summary lines was not run end to end on this
+  release. Its parts were run one by one on the release layout: the build and
+  package, the whole sign-off command and `make own-checks` (run record
+  release-1.1).
 - The plan's size of about 50,000 cells was an estimate; the design has 120,873
   cells routed (see below).
 
