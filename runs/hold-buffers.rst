@@ -40,11 +40,11 @@ Runs
 ====  ==========================================================  ========  =========  ========
 Run   Change against the one before                               Hold      Hold       Area
                                                                   cells     FF func,   (um^2)
-                                                                            shift (ps)
+                                                                            shift, ps
 ====  ==========================================================  ========  =========  ========
 hb1   chains after the tree, a leaf at a time along the curve;    4,090     +10.1,     336
       SRAMs clocked one stage early; hold to 10 ps before         (global   +10.0
-      routing (stopped at global routing)                         route)    (estimate)
+      routing (stopped at global routing)                         route)    estimate
 hb2   delay cells for hold; hold to 14 ps before routing and      10,375    +15.1,     626
       13.5 ps on the routed layout (stage ``eco``)                          +14.1
 hb3   as hb2, but 10 ps before routing and 14 ps after            9,731     +14.8,     586
