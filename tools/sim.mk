@@ -5,7 +5,7 @@ SIM_GATES = $(SIM) -nospecify
 MACRO_MODELS = sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv
 CELL_MODELS = $(BUILD_DIR)/cells/asap7_L.v $(BUILD_DIR)/cells/asap7_SL.v
 
-.PHONY: reset-x reset-x-bad scan-shift scan-shift-bad
+.PHONY: reset-x reset-x-bad power-up scan-shift scan-shift-bad
 
 # runs the simulator on the file list $(1) with the options $(2) into the log $(3), reports it as $(4)
 # and sets failed; a run passes only when it exits 0 and prints PASS
@@ -20,26 +20,41 @@ $(BUILD_DIR)/cells/asap7_%.v:
 	@mkdir -p $(@D)
 	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file; done > $@
 
+# netlists that the reset checks simulate besides the RTL; each must exist
+SIM_NETLISTS = $(BUILD_DIR)/synth/wme.v $(BUILD_DIR)/handoff/wme.v
+
+# runs $(2) for each netlist in $(1), with netlist set to its path and name to its folder's name;
+# a missing netlist fails
+define each_netlist
+for netlist in $(1); do \
+  name=$$(basename $$(dirname $$netlist)); \
+  if [ ! -f $$netlist ]; then echo "FAIL  $$netlist is missing"; failed=1; continue; fi; \
+  $(2) \
+done
+endef
+
 # reset check, from the all-x state; each order is one run
+# RESET_X_NETLIST= runs the RTL alone, as the sign-off's planted fault does.
 RESET_X_DIR = $(BUILD_DIR)/reset_x
 RESET_X_BENCH = tests/reset_x/tb_reset_x.sv
 RESET_X_ORDERS = both,clk,ahb,both_stalled clk,ahb ahb,clk_stalled
-RESET_X_NETLIST = $(wildcard $(BUILD_DIR)/synth/wme.v)
+RESET_X_NETLIST = $(SIM_NETLISTS)
 
-reset-x: $(BUILD_DIR)/cells/asap7_L.v
+reset-x: $(CELL_MODELS)
 	@mkdir -p $(RESET_X_DIR)
 	@printf '%s\n' $(RTL_FILES) sim/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) $(RESET_X_BENCH) > $(RESET_X_DIR)/rtl.f
-	@printf '%s\n' $(BUILD_DIR)/cells/asap7_L.v $(MACRO_MODELS) $(RESET_X_NETLIST) $(RESET_X_BENCH) > $(RESET_X_DIR)/synth.f
 	@failed=0; \
 	for order in $(RESET_X_ORDERS); do \
 	  $(call sim_run,$(RESET_X_DIR)/rtl.f,$(SIM) --top tb_reset_x +order=$$order,$(RESET_X_DIR)/rtl_$$order.log,RTL $$order); \
 	  grep -E "^  [a-z_]+ failed" $(RESET_X_DIR)/rtl_$$order.log; \
-	  if [ -n "$(RESET_X_NETLIST)" ]; then \
-	    $(call sim_run,$(RESET_X_DIR)/synth.f,$(SIM_GATES) --top tb_reset_x +order=$$order,$(RESET_X_DIR)/synth_$$order.log,netlist $$order); \
-	    grep -E "^  [a-z_]+ failed" $(RESET_X_DIR)/synth_$$order.log; \
-	  fi; \
 	done; \
-	if [ -z "$(RESET_X_NETLIST)" ]; then echo "note  no synthesized netlist, RTL only"; fi; \
+	$(call each_netlist,$(RESET_X_NETLIST), \
+	  printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $$netlist $(RESET_X_BENCH) > $(RESET_X_DIR)/$$name.f; \
+	  for order in $(RESET_X_ORDERS); do \
+	    $(call sim_run,$(RESET_X_DIR)/$$name.f,$(SIM_GATES) --top tb_reset_x +order=$$order,$(RESET_X_DIR)/$${name}_$$order.log,$$netlist $$order); \
+	    grep -E "^  [a-z_]+ failed" $(RESET_X_DIR)/$${name}_$$order.log; \
+	  done;); \
+	if [ -z "$(strip $(RESET_X_NETLIST))" ]; then echo "note  no netlist named, RTL only"; fi; \
 	exit $$failed
 
 # A copy of the RTL whose enc_valid port register has lost its reset must fail, on enc_valid.
@@ -56,6 +71,44 @@ reset-x-bad:
 	  if [ $$failed = 1 ] && grep -q "^  enc_valid failed" $(RESET_X_DIR)/bad.log; then \
 	    echo "the check failed the bad RTL on enc_valid, as it must"; \
 	  else echo "the check did not fail the bad RTL on enc_valid"; exit 1; fi
+
+# rst_n alone as the first reset after power-up, with hclk running and with hclk stopped until the
+# clk side is out of reset. With hclk running the netlists start from the all-x state, which covers
+# every powered-up state, since gate-level unknowns are pessimistic. With hclk stopped that start
+# keeps the request unknown until hclk runs, whatever the logic, so the netlists start there from
+# random two-state values, one run for each of POWER_UP_SEEDS. The RTL is optimistic, so there the
+# bench forces the AHB half of the crossing into each powered-up state in turn (POWER_UP_STATES),
+# and request_pending joins them where the RTL has it.
+POWER_UP_DIR = $(BUILD_DIR)/power_up
+POWER_UP_BENCH = tests/reset_x/tb_power_up.sv
+POWER_UP_CLOCKS = running stopped
+POWER_UP_SEEDS = 1 2 3 4
+POWER_UP_NETLISTS = $(SIM_NETLISTS)
+POWER_UP_DEFINES = +define+POWER_UP_STATES \
+  $(if $(shell grep -ls request_pending $(filter %/wme_regs.sv,$(RTL_FILES))),+define+POWER_UP_PENDING)
+
+# the bench's summary of the log $(1), with the first failure and up to five failed names
+define power_up_summary
+grep -E "^power-up:|^  (first failure|request_pending)" $(1); grep -E "^  .* failed [0-9]+ times" $(1) | head -5
+endef
+
+power-up: $(CELL_MODELS)
+	@mkdir -p $(POWER_UP_DIR)
+	@printf '%s\n' $(RTL_FILES) sim/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) $(POWER_UP_BENCH) > $(POWER_UP_DIR)/rtl.f
+	@failed=0; \
+	for clock in $(POWER_UP_CLOCKS); do \
+	  $(call sim_run,$(POWER_UP_DIR)/rtl.f,$(SIM) $(POWER_UP_DEFINES) --top tb_power_up +clock=$$clock,$(POWER_UP_DIR)/rtl_$$clock.log,RTL hclk $$clock); \
+	  $(call power_up_summary,$(POWER_UP_DIR)/rtl_$$clock.log); \
+	done; \
+	$(call each_netlist,$(POWER_UP_NETLISTS), \
+	  printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $$netlist $(POWER_UP_BENCH) > $(POWER_UP_DIR)/$$name.f; \
+	  $(call sim_run,$(POWER_UP_DIR)/$$name.f,$(SIM_GATES) --top tb_power_up +clock=running,$(POWER_UP_DIR)/$${name}_running.log,$$netlist hclk running); \
+	  $(call power_up_summary,$(POWER_UP_DIR)/$${name}_running.log); \
+	  for seed in $(POWER_UP_SEEDS); do \
+	    $(call sim_run,$(POWER_UP_DIR)/$$name.f,$(SIM_GATES) --two-state=random:$$seed --two-state-module wme --top tb_power_up +clock=stopped,$(POWER_UP_DIR)/$${name}_stopped_$$seed.log,$$netlist hclk stopped two-state start $$seed); \
+	    $(call power_up_summary,$(POWER_UP_DIR)/$${name}_stopped_$$seed.log); \
+	  done;); \
+	exit $$failed
 
 # scan shift of the routed netlist once it exists, else of the stitched one
 SCAN_DIR = $(BUILD_DIR)/scan_shift
