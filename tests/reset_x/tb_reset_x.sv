@@ -167,6 +167,8 @@ module tb_reset_x;
   endtask
 
   // clk domain outputs, sampled between edges
+  // scan_out is left out, because on the stitched netlist each bit is the last flop of a chain,
+  // which need not have a reset. It carries nothing in function mode, and the scan shift covers it.
   always @(negedge clk) begin
     if (clk_in_reset) begin
       check_axi_low();
@@ -185,7 +187,6 @@ module tb_reset_x;
       expect_known("axw_wvalid", 16'(axw_wvalid));
       expect_known("axw_wlast", 16'(axw_wlast));
       expect_known("axw_bready", 16'(axw_bready));
-      expect_known("scan_out", scan_out);
     end
   end
 
