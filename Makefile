@@ -10,11 +10,12 @@ include tools/equivalence.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/power.mk
+include eco/eco.mk
 
 # continuous integration
 # Every step runs even after an earlier one failed, so that one run shows all failures, and any
 # failure fails the whole. The layout checks wait for the flow, and count as failed if it fails.
-CI_STEPS = ci-lock ci-function ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS = ci-lock ci-function ci-reset ci-flow ci-equivalence ci-early ci-floorplan
 CI_RECORD = build/ci/steps.txt
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= $(THREADS)
@@ -41,8 +42,15 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 ci-lock:
 	$(call timed,signoff lock)
 
+# The function checks and the reset checks read the RTL that ships, release 1.1's with the ECO's
+# patch; the layout steps build release 1.1's layout, on which the ECO is made.
 ci-function:
-	$(call timed,signoff run signoff/wme.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function)
+	$(call timed,$(MAKE) --no-print-directory eco-rtl && \
+	  signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function)
+
+ci-reset:
+	$(call timed,$(MAKE) --no-print-directory eco-rtl && \
+	  $(MAKE) --no-print-directory eco-reset-x eco-power-up eco-reset-x-bad SIM_NETLISTS=)
 
 ci-flow:
 	$(call timed,$(MAKE) --no-print-directory global_place)
@@ -60,18 +68,25 @@ ci-floorplan: ci-flow
 # Each check runs in a make of its own, so that one failure stops none of the others, and its result
 # goes to OWN_RECORD. A failed check is open, not failed, while signoff/pending has a row under its
 # name. The hand-off package is read as it stands, because signoff has just built it and a check
-# run from here must never start the layout flow again.
-OWN_CHECKS = reset-x scan-shift check-targets check-gating check-gating-bad check-stall check-stall-bad \
+# run from here must never start the layout flow again. What ships since release 1.2 is the ECO'd
+# layout, so the checks read the ECO build, its patched RTL and its sign-off run.
+OWN_CHECKS = reset-x power-up scan-shift check-targets check-gating check-gating-bad check-stall check-stall-bad \
   report-hold-buffers report-hold-buffers-bad check-abstract check-abstract-bad \
   check-timing-model check-timing-model-bad power-table power-table-bad
-OWN_RECORD = $(TARGETS_DIR)/own_checks.txt
+SIGNOFF_NAME = wme_eco
+OWN_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" POWER_RUN=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+OWN_RECORD = $(ECO_BUILD)/targets/own_checks.txt
 PENDING = signoff/pending
+
+# one own check on the ECO build, for example make eco-reset-x; the package is read as it stands
+eco-%:
+	@$(MAKE) --no-print-directory -o handoff $(OWN_CHECK_VARS) $*
 
 define run_own_checks
 mkdir -p $(dir $(OWN_RECORD)); rm -f $(OWN_RECORD); \
   for check in $(OWN_CHECKS); do \
     echo "== $$check"; start=$$(date +%s); \
-    if $(MAKE) --no-print-directory -k -o handoff $$check; then result=pass; else result=FAIL; fi; \
+    if $(MAKE) --no-print-directory -k -o handoff $(OWN_CHECK_VARS) $$check; then result=pass; else result=FAIL; fi; \
     echo "$$check $$(( $$(date +%s) - start )) s $$result" >> $(OWN_RECORD); \
   done
 endef
@@ -94,18 +109,20 @@ own-checks:
 	@$(run_own_checks)
 	@echo; $(own_summary); exit $$(( failed > 0 ))
 
-# whole sign-off: the layout to GDS and its views, the sign-off command alone on the machine, then
-# the own checks. The summary at the end gives the command's verdict, a line for each own check and
-# the result, which passes only on SIGNOFF PASS with every own check passed or open.
-SIGNOFF_LOG = $(SIGNOFF_OUT)/wme.log
+# whole sign-off: release 1.1's layout, the ECO on it to GDS with its views, the sign-off command on
+# the ECO'd layout alone on the machine, then the own checks. SIGNOFF_FLAGS may add --release. The
+# summary at the end gives the command's verdict, a line for each own check and the result, which
+# passes only on SIGNOFF PASS with every own check passed or open.
+SIGNOFF_LOG = $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory route gds views route-picture handoff || \
+	@$(MAKE) --no-print-directory route gds views route-picture handoff eco-layout || \
 	  { echo; echo "signoff failed: the layout, its views or the package did not build, and nothing was checked"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT)
-	@{ signoff run signoff/wme.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wme 2>&1; echo $$? > $(SIGNOFF_LOG).exit; } \
-	  | tee $(SIGNOFF_LOG)
+	@{ signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) 2>&1; \
+	  echo $$? > $(SIGNOFF_LOG).exit; } | tee $(SIGNOFF_LOG)
 	@$(run_own_checks)
 	@echo; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)( |$$)' $(SIGNOFF_LOG) | tail -1); \

@@ -4,8 +4,9 @@
 import re
 import sys
 
-DEF = "build/wme/final/wme.def"
-CHAIN_LIST = "build/wme/scan_stitch/chains.txt"
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build/wme"
+DEF = f"{BUILD}/final/wme.def"
+CHAIN_LIST = f"{BUILD}/scan_stitch/chains.txt"
 CHAIN = 5
 POSITION = 100
 
