@@ -11,7 +11,11 @@ third reading, of the signed-off layout and its run records, for what a chip
 team would ask back before taking the block. Row 22 is the change that gates
 the SRAM clocks for power, which answers the SRAM row of the power table in the
 specification, and rows 23 and 24 come from a fourth reading, of that change,
-by a reviewer who had only the requirements, the plan and the change.
+by a reviewer who had only the requirements, the plan and the change. Row 25
+is the release 1.2 change to the register crossing, and rows 26 to 29 come
+from a fifth reading, of that change, by a reviewer who had only the
+requirements, the interface document's register and reset sections and the
+change, and who worked the crossing through in simulation of its own.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +287,70 @@ by a reviewer who had only the requirements, the plan and the change.
        measured arrival, and the check's reason says that the wrapper loads
        the held word while the macro's gate may be shut.
      - ``check-gating``
+   * - 25
+     - 5
+     - ``rst_n`` alone is the first reset after power-up and ``hclk`` is
+       stopped while it is low. The AHB side powered up in
+       ``FRONT_REQUEST`` with ``quiet`` = 3, ``clk_down`` = 0 and no
+       acknowledge seen, so at the first ``hclk`` edge it raises a request
+       for whatever address and data its registers hold, and the ``clk``
+       side, out of reset and armed, performs a write that no master made
+       (16 of 8,192 powered-up states in the reviewer's sweep of release
+       1.1). With ``hclk`` running, a request left high from power-up holds
+       the ``clk`` side unarmed until ``hresetn`` (3,552 of 8,192), and the
+       netlist leaves ``par_ready`` unknown in the four-state check.
+     - medium
+     - A request rises only with ``request_pending``, set by an access taken
+       from the bus, and with the ``clk`` reset synchronizer's own output,
+       which ``rst_n`` clears at once. ``clk_down`` clears the request and
+       ``request_pending`` in any state. Made as an ECO on release 1.1's
+       routed layout (specification, ECO for release 1.2).
+     - ``power-up`` (RTL in every powered-up state of the AHB side, netlists
+       from all-x), ``reset-x`` order ``clk,ahb`` on the synthesized and
+       final netlists
+   * - 26
+     - 5
+     - ``rst_n`` pulses for 1.0 ns. ``CLK_IN_RESET`` clears, sets again one
+       cycle later as the short low pulse of ``clk_up`` arrives, and clears
+       again, so a ``DIFF_BASE`` write whose address phase comes right after
+       the first clear gets ERROR and does not land. Pulses under about
+       2.8 ns show it, in release 1.1 too.
+     - medium
+     - The interface requires ``rst_n`` low for at least four ``clk``
+       cycles (3.8 ns), and says what a shorter pulse does. No logic change.
+     - not tested; the reviewer's sweep found no double clear from 2.8 ns
+       up
+   * - 27
+     - 5
+     - ``hclk`` stops with a ``STATUS`` read in its address phase, ``rst_n``
+       pulses during the stop, and ``hclk`` starts again. The read returns
+       the bits from before the stop (0), and the next ``clk``-domain access
+       gets ERROR. Release 1.1 does the same.
+     - low
+     - The interface says that ``STATUS`` is valid from the third ``hclk``
+       cycle after the clock starts again. No logic change, because putting
+       the synchronizer output into the status word would add a second
+       asynchronous use of it.
+     - not tested
+   * - 28
+     - 5
+     - The interface still said that the AHB side could raise a request from
+       its powered-up state and required both resets at power-up.
+     - low
+     - The interface's Resets section gives the outcome of each order after
+       power-up, and the integration notes drop the rule.
+     - ``power-up``
+   * - 29
+     - 5
+     - ``rst_n`` falls inside the setup window of an edge where the request
+       would rise, and the registers that the raise loads (``front_state``,
+       ``request``, ``request_pending``, the request fields) split. The
+       comment at ``clk_down`` still said that every decision sees one value
+       of the synchronizer output. Every split that the reviewer forced (448
+       runs) ended with ERROR to the master and no write after the ``clk``
+       reset, because ``clk_down`` is 1 at the next edge and the ``clk`` side
+       is in reset before it can take the request.
+     - low
+     - The comments at ``clk_down`` and at the raise give the reason the
+       split is safe. No logic change.
+     - not tested in the project; the reviewer's forced splits

@@ -660,10 +660,52 @@ Where requests meet
 Resets
 ======
 
-At power-up both ``rst_n`` and ``hresetn`` must be asserted. Until ``hresetn``
-has acted, the AHB side of the crossing holds whatever state it powered up in,
-and it can raise a request that the ``clk`` side takes as an access. Each reset
-may be applied alone after that.
+Each reset acts on its own domain, and either may be applied alone, at
+power-up or later. Until a domain's reset has acted once, its outputs are
+undefined: the ``clk``-domain ports until ``rst_n``, and ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` until ``hresetn``. ``rst_n`` must be held low
+for at least four ``clk`` cycles (3.8 ns), and ``hresetn`` as AHB requires. A
+shorter ``rst_n`` pulse still resets the ``clk`` domain, but ``CLK_IN_RESET``
+can then clear, set again and clear, so an access made right after the first
+clear can get ERROR.
+
+Power-up
+--------
+
+Whatever state the AHB side of the crossing powered up in, the ``clk``
+register file takes no access that the bus did not make. The AHB side raises a
+request only for an access that it took from the bus in an address phase, and
+only while the ``clk`` domain is up, as the reset synchronizer of ``rst_n`` in
+the ``hclk`` domain shows. ``rst_n`` clears that synchronizer at once, even
+while ``hclk`` is stopped. A powered-up state that looks like a waiting access
+therefore never reaches the ``clk`` side, and a request left high from
+power-up drops while the ``clk`` domain is down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Order after power-up
+     - Outcome
+   * - ``rst_n`` and ``hresetn`` together, or overlapping
+     - both domains come out of reset as below, and the first access after
+       ``hresetn`` rises waits until the ``clk`` domain is up, or gets ERROR
+       while it is in reset
+   * - ``rst_n`` first, ``hresetn`` later
+     - the ``clk`` domain resets and stays disabled (``par_ready`` low, AXI
+       masters idle) with every register at its reset value, whatever the
+       AHB outputs do meanwhile. ``hclk`` may run or be stopped while
+       ``rst_n`` is low. The access in the first ``hclk`` cycle after
+       ``hresetn`` rises then works as usual.
+   * - ``hresetn`` first, ``rst_n`` later
+     - ``ID`` and ``STATUS`` work from the first access after ``hresetn``.
+       The ``clk`` domain and its registers are undefined until ``rst_n`` has
+       acted, so software accesses them only after ``rst_n`` has been
+       asserted and released
+
+Release 1.1 required both resets at power-up, because its AHB side could raise
+a request from its powered-up state. That rule does not stand from release
+1.2.
 
 Reset of the clk domain alone
 -----------------------------
@@ -681,6 +723,11 @@ Meanwhile the AHB side sets ``STATUS.CLK_RESET``, shows ``CLK_IN_RESET``, and
 answers every ``clk``-domain access with ERROR. ``ID`` and ``STATUS`` work as
 usual. An access already waiting on the crossing when the reset starts ends
 with ERROR, and a write it carried may or may not have landed.
+
+If ``hclk`` is stopped while ``rst_n`` pulses, ``STATUS`` is valid from the
+third ``hclk`` cycle after the clock starts again. A read in the first cycle
+can still return the bits from before the stop, and the next access to a
+``clk``-domain register then gets ERROR while the slave catches up.
 
 After ``rst_n`` rises the block stays disabled until software sets ``ENABLE``,
 and then starts at the next header. ``CLK_IN_RESET`` clears only once the

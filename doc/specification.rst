@@ -727,6 +727,21 @@ output of the top is known after reset in a four-state simulation.
 slave's front end takes it directly as a synchronous reset. The outcome of a
 reset of each domain alone is specified in the interface document.
 
+Until ``hresetn`` has acted, the AHB half of the crossing holds whatever state
+it powered up in. From release 1.2 that state cannot reach the ``clk`` side.
+A request rises only when ``request_pending`` is set, which an access taken
+from the bus sets as it enters ``FRONT_REQUEST``, and when the ``hclk``
+domain's copy of the ``rst_n`` synchronizer shows the ``clk`` domain up.
+``rst_n`` clears that synchronizer asynchronously, so this also holds when
+``hclk`` is stopped during the reset. ``clk_down`` then clears the request and
+``request_pending`` in any state. Both clears come first in their registers'
+logic, so that a four-state simulation of the netlist from an unknown state
+shows them known as soon as ``clk_down`` is. For example, a front end that
+powered up in ``FRONT_REQUEST`` with ``quiet`` at 3 and ``clk_down`` at 0 no
+longer raises a request at the first ``hclk`` edge after a stopped clock
+starts, because ``clk_reset_n_seen`` is still 0 there, and from the next edge
+``clk_down`` ends the access with ERROR.
+
 Modes and scan
 --------------
 
@@ -882,7 +897,9 @@ For release 1.1 each SRAM wrapper clocks its macro through a clock gate of its
 own, which answers the SRAM row of the power table (Power at the workload, and
 design review row 22). The gates add no port or register and leave the outline as it is.
 The netlist then has 111,854 cells, of which 26,676 registers, and the outline
-stands.
+stands. Release 1.2 changes the AHB request of ``wme_regs`` by an ECO on
+release 1.1's routed layout, with the RTL change as a patch (ECO for release
+1.2), which adds one register.
 
 Size by unit
 ------------
@@ -1180,3 +1197,107 @@ to 3,244 (0.11 mW). Gating the stream stages on their valid data
 would answer the second. It is not done, because it changes the enable of
 every stage. The stream is idle in about 31% of the cycles, which bounds that
 saving at roughly 8 mW for the registers, with a little more in the tree.
+
+ECO for release 1.2
+===================
+
+Release 1.2 changes the AHB request of the register crossing so that no
+powered-up state of the AHB side can reach the ``clk`` register file (Reset,
+above). Release 1.1 was already with the chip, so the change is made as an ECO
+on its routed layout, which keeps the outline, the pins and their order, every
+placed cell and so the LEF abstract.
+
+``rtl/`` and ``flow/`` stay as release 1.1 has them, so ``make route`` still
+builds release 1.1's layout in ``build/wme``. The RTL change is the patch
+``eco/wme_regs.patch``, which ``make eco-rtl`` applies to a copy in
+``build/wme_eco/rtl``, and ``make eco-synth`` synthesizes that copy as release
+1.1's RTL was synthesized. ``make eco-layout`` then runs ``eco/patch.tcl`` on
+release 1.1's final database and the flow's own stages from ``eco`` on, in
+``build/wme_eco``, to GDS and the hand-off views. The patch script finds every
+object by register name or by connection, checks the logic that it expects
+there and stops otherwise, takes out the fill, places each new cell on free
+sites next to its loads while every other cell is locked, and routes only the
+nets whose pins changed. The ``eco`` stage then repairs hold and setup on the
+extracted layout as it did for release 1.1, and the final stage fills again.
+
+The edit
+--------
+
+The changed RTL differs from release 1.1's in one register and its next-state
+logic, two more terms of the raise and one more clear of the request. On the
+netlist that is 11 cells of 1.30 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``eco_clk_reset_low_ao22``
+     - AO22x1
+     - not ``clk_reset_n_seen``, from the inputs of the gate that feeds
+       ``clk_down``
+   * - ``eco_access_n_nand3``
+     - NAND3x1
+     - not ``access``, from the buffered ``ahb_hsel``, ``ahb_htrans[1]`` and
+       ``ahb_hready``
+   * - ``eco_next_bits_0_2_low_nor2``, ``eco_next_request_n_nand2``
+     - NOR2x1, NAND2x1
+     - not (``front_next == FRONT_REQUEST``), from the D pins of
+       ``front_state``, which hold ``hresetn`` already
+   * - ``eco_clk_down_inv``
+     - INVx1
+     - ``clk_down``
+   * - ``eco_pending_d_aoi211``
+     - AOI211xp5
+     - next state of ``request_pending``, cleared first by ``clk_down``
+   * - ``u_regs.request_pending``
+     - SDFHx1
+     - the new register, on the ``hclk`` clock leaf and scan enable of
+       ``u_regs.request``
+   * - ``eco_raise_old_n_inv``, ``eco_raise_nor3``
+     - INVx1, NOR3x1
+     - the new raise, release 1.1's raise and ``request_pending`` and
+       ``clk_reset_n_seen``, which takes every load of the old one
+   * - ``eco_request_d_and2``
+     - AND2x2
+     - ``clk_down`` clears the request, at its D pin
+   * - ``eco_scan_pending_inv``
+     - INVx1
+     - scan link from the new register to the next flop of chain 12
+
+The new register joins the ``hclk`` scan chain (chain 12) right after
+``u_regs.request``, and the inverter on its way out keeps the chain's
+polarity, so chain 12 grows from 98 to 99 flops and every other link stays as
+it was. The edit touches 26 nets, 11 of them new.
+
+Targets of the ECO
+------------------
+
+The ECO keeps every target of release 1.1 on the changed layout. Its own
+targets bound the change, as goals of its sign-off configuration
+(``signoff/wme_eco.toml``) on the figures of the frozen check:
+
+* Cells added, at most 25. The edit adds 11. Hold repair may add up to two
+  cells at each of the four timing ends that the change creates or changes
+  (the D and scan input of ``request_pending``, the D of ``u_regs.request``
+  behind its new AND, and the scan input after the new inverter), so 8. The
+  ``eco`` stage reads every end again, and release 1.1's layout leaves 3 ends
+  under the stage's 13.5 ps hold margin in ``shift`` at FF (on the flow's
+  extraction; 148 more lie within 0.1 ps above it), because the repair stops
+  at the margin. A cell inserted at one of those three loads the net that it
+  shares with its neighbours, which can then fall under the margin as well, so
+  we allow one more cell for each, 6 in all.
+* Cells resized, at most 14, one for each of the 14 ends above, where the
+  repair may resize a driver in place of inserting a cell.
+* Cells moved and removed, none. Every cell of release 1.1 is locked while the
+  new ones are placed, and the fill is placed again by the final stage (the
+  frozen check does not count fill).
+* Nets routed again, at most 54: the edit's 26 and two for each of the 14
+  repairs, the net that is split or whose driver changes and the new one.
+
+The same sums bound what the change may add elsewhere: registers at most
+26,677 (release 1.1's 26,676 and ``request_pending``), hold cells at most
+3,258 (3,244 and 14), and cell area at most 19,489 um2 (19,486, the edit's
+1.30 um2 and 14 delay cells of at most 0.10 um2, the area of HB4xp67).
