@@ -5,7 +5,7 @@ SIM_GATES = $(SIM) -nospecify
 MACRO_MODELS = sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv
 CELL_MODELS = $(BUILD_DIR)/cells/asap7_L.v $(BUILD_DIR)/cells/asap7_SL.v
 
-.PHONY: reset-x reset-x-bad power-up scan-shift scan-shift-bad
+.PHONY: reset-x reset-x-bad power-up power-up-bad scan-shift scan-shift-bad
 
 # runs the simulator on the file list $(1) with the options $(2) into the log $(3), reports it as $(4)
 # and sets failed; a run passes only when it exits 0 and prints PASS
@@ -109,6 +109,19 @@ power-up: $(CELL_MODELS)
 	    $(call power_up_summary,$(POWER_UP_DIR)/$${name}_stopped_$$seed.log); \
 	  done;); \
 	exit $$failed
+
+# Release 1.1's RTL, without the ECO's patch, must fail with hclk stopped: a powered-up state
+# raises a request that the register file takes as a write.
+POWER_UP_BAD_RTL = rtl/wme_pkg.sv $(filter-out rtl/wme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+power-up-bad:
+	@mkdir -p $(POWER_UP_DIR)
+	@printf '%s\n' $(POWER_UP_BAD_RTL) sim/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) $(POWER_UP_BENCH) > $(POWER_UP_DIR)/bad.f
+	@failed=0; $(call sim_run,$(POWER_UP_DIR)/bad.f,$(SIM) +define+POWER_UP_STATES --top tb_power_up +clock=stopped,$(POWER_UP_DIR)/bad.log,RTL without the patch); \
+	  $(call power_up_summary,$(POWER_UP_DIR)/bad.log); \
+	  if [ $$failed = 1 ] && grep -q "the register file takes an access" $(POWER_UP_DIR)/bad.log; then \
+	    echo "the check failed the RTL without the patch on a write that no master made, as it must"; \
+	  else echo "the check did not fail the RTL without the patch on a write that no master made"; exit 1; fi
 
 # scan shift of the routed netlist once it exists, else of the stitched one
 SCAN_DIR = $(BUILD_DIR)/scan_shift
