@@ -50,7 +50,7 @@ ci-function:
 
 ci-reset:
 	$(call timed,$(MAKE) --no-print-directory eco-rtl && \
-	  $(MAKE) --no-print-directory eco-reset-x eco-power-up eco-reset-x-bad SIM_NETLISTS=)
+	  $(MAKE) --no-print-directory eco-reset-x eco-power-up eco-reset-x-bad eco-power-up-bad SIM_NETLISTS=)
 
 ci-flow:
 	$(call timed,$(MAKE) --no-print-directory global_place)
@@ -70,7 +70,7 @@ ci-floorplan: ci-flow
 # name. The hand-off package is read as it stands, because signoff has just built it and a check
 # run from here must never start the layout flow again. What ships since release 1.2 is the ECO'd
 # layout, so the checks read the ECO build, its patched RTL and its sign-off run.
-OWN_CHECKS = reset-x power-up scan-shift check-targets check-gating check-gating-bad check-stall check-stall-bad \
+OWN_CHECKS = reset-x power-up power-up-bad scan-shift check-targets check-gating check-gating-bad check-stall check-stall-bad \
   report-hold-buffers report-hold-buffers-bad check-abstract check-abstract-bad \
   check-timing-model check-timing-model-bad power-table power-table-bad
 SIGNOFF_NAME = wme_eco

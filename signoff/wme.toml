@@ -1,3 +1,6 @@
+# Release 1.1's configuration, on the layout that make route builds in build/wme. What ships since
+# release 1.2 is the ECO'd layout, which signoff/wme_eco.toml signs off; the views committed in
+# handoff/ are its own, so the rebuilt check here passes only at the tag release-1.1.
 include = "signoff/wme.limits.toml"
 design = "design.json"
 
