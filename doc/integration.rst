@@ -10,6 +10,37 @@ what the chip must provide and what the block's views assume. Port names,
 stream formats and registers are in the interface document, and the sizes
 behind them are derived in the specification.
 
+Changes in release 1.2
+======================
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on its
+routed layout (specification, ECO for release 1.2). The AHB side of the
+register crossing now raises a request only for an access that it took from
+the bus, so the chip may assert either reset first at power-up (see Resets).
+For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - outline, pins, pin order, LEF abstract
+     - none; the LEF and the pin table equal release 1.1's
+   * - placed cells
+     - 18 added (11 for the change, 7 hold cells) and 2 resized, none moved
+       or removed, on the sign-off command's frozen check
+   * - GDS, netlist, SPEF
+     - new, with the cells above and 45 nets routed again
+   * - Liberty models at SS and FF
+     - written again from the new layout
+   * - scan
+     - the ``hclk`` chain (chain 12) holds 99 flops, one more, with the same
+       polarity
+   * - resets
+     - either order at power-up; ``rst_n`` low for at least four ``clk``
+       cycles
+
 Outline and pins
 ================
 
@@ -90,14 +121,17 @@ In scan shift both clock pins are driven by the tester at 100 MHz, with
 ``scan_en`` and ``test_mode`` at 1. Every scan chain stays within one clock
 domain, so shift timing does not depend on the skew between the two clock
 pins. Fifteen chains hold 1,771 or 1,772 ``clk`` flops each and one holds the
-98 ``hclk`` flops. Every scan flop inverts, and repair can add inverter pairs,
+99 ``hclk`` flops (98 before release 1.2, whose new register follows
+``u_regs.request`` on that chain). Every scan flop inverts, and repair can add inverter pairs,
 so each chain's ``scan_out`` shows its bits either true or inverted. In the
-release 1.1 layout the ``hclk`` chain is chain 12, and chains 3, 9 and 12 give
-their bits true while the others invert them. Release 1.0 had the ``hclk``
+release 1.1 and 1.2 layouts the ``hclk`` chain is chain 12, and chains 3, 9 and 12 give
+their bits true while the others invert them. ``scan_out`` carries the last
+flop of each chain, so in function mode it is undefined after reset and must
+not be used. Release 1.0 had the ``hclk``
 chain on chain 11 and chains 4, 9 and 11 true, so a test program written for
-it must take the new assignment. The chain list of a build is
-``build/wme/scan_stitch/chains.txt``, and ``make scan-shift`` shifts a pattern
-through every chain of the routed netlist.
+it must take the new assignment. The chain list of the shipped layout is
+``build/wme_eco/scan_stitch/chains.txt``, and ``make eco-scan-shift`` shifts a
+pattern through every chain of its routed netlist.
 
 Fabric
 ======
@@ -126,11 +160,14 @@ chroma goes to the re-encoder on its own path.
 Resets
 ======
 
-At power-up the chip must assert both ``rst_n`` and ``hresetn``. The
-four-state reset check fails on the final netlist when ``rst_n`` alone is the
-first reset after power-up (``par_ready`` stays unknown, because the AHB side
-of the crossing is still unknown), so the chip must not rely on that order. ``rst_n``
-may assert asynchronously and must be held for at least two ``clk`` cycles. The AXI fabric ports that the block talks to must share ``rst_n``,
+Since release 1.2 either reset may come first at power-up, alone, and the
+rule of release 1.1 that the chip assert both at power-up no longer stands.
+The interface document gives the outcome of each order. The ``clk``-domain
+ports are undefined until ``rst_n`` has acted, and the AHB outputs until
+``hresetn`` has, so the chip still asserts ``hresetn`` before the first AHB
+access, as AHB requires. ``rst_n`` may assert asynchronously and must be held
+for at least four ``clk`` cycles (3.8 ns). ``hclk`` may be stopped while
+``rst_n`` is low. The AXI fabric ports that the block talks to must share ``rst_n``,
 because the block drops its AXI valid and ready outputs at once and the
 protocol resets both ends together. ``hresetn`` must be released in step with
 ``hclk``, as AHB requires. After a ``clk`` reset software must program the
@@ -154,7 +191,9 @@ and a workload with more window misses or intra blocks draws more.
 Hand-off views
 ==============
 
-``make handoff`` builds the package under ``build/wme/handoff/``: the GDS,
+Since release 1.2 the package is the ECO'd layout's, which ``make eco-layout``
+builds under ``build/wme_eco/handoff/`` (``make handoff`` builds release 1.1's
+under ``build/wme/handoff/``): the GDS,
 the L-shaped LEF abstract, the final netlist without fill and tap cells,
 Liberty timing models at SS and FF (each written with one corner loaded, from
 constraints without driving cells), SPEF for each corner (the kit has one set
@@ -186,19 +225,20 @@ port budgets, and compares it with the flat netlist and its SPEF at the same
 corner. The budgets take their reference from a register inside the block at
 the mean clock arrival, so in the context each budget is moved by that
 register's arrival in flat timing (late for setup, early for hold). On the
-release 1.1 layout (250d095, run release-1.1) the two agree as follows.
+release 1.2 layout (run eco2, the ECO'd layout of fde1f68) the two agree as
+follows.
 
 =========================  =====  =================  ==================
 Compared                   Ports  Median difference  Largest difference
 =========================  =====  =================  ==================
-Setup slack at SS          631    0.16 ps            0.71 ps
+Setup slack at SS          631    0.17 ps            0.72 ps
 Hold slack at FF           631    0.15 ps            0.40 ps
 Clock insertion, 2 clocks  8      0.07 ps            0.21 ps
 =========================  =====  =================  ==================
 
 The insertion in the models' clock tree path arcs is the earliest and latest
 register without derates (clk 212.0 to 324.8 ps at SS and 123.9 to 195.2 ps at
-FF, hclk 316.3 to 326.3 ps and 184.6 to 190.1 ps). With the derates flat timing
+FF, hclk 316.6 to 326.6 ps and 184.9 to 190.2 ps). With the derates flat timing
 reads clk 201.4 to 341.0 ps at SS and 117.7 to 205.0 ps at FF.
 
 Three ports are listed apart, because their setup paths end on ``set_max_delay
@@ -208,9 +248,9 @@ Liberty check arc holds it.
 ================  ===============  ================  ==================
 Port              Flat setup (SS)  Model setup (SS)  Model less flat
 ================  ===============  ================  ==================
-``rst_n``         165.9 ps         480.7 ps          +314.8 ps
-``scan_in[12]``   73.6 ps          373.9 ps          +300.3 ps
-``scan_out[12]``  409.7 ps         383.4 ps          -26.2 ps
+``rst_n``         167.1 ps         481.1 ps          +314.1 ps
+``scan_in[12]``   74.8 ps          375.3 ps          +300.6 ps
+``scan_out[12]``  409.6 ps         382.4 ps          -27.3 ps
 ================  ===============  ================  ==================
 
 The check fails when any other port or clock differs by more than 2 ps, and
@@ -235,8 +275,10 @@ Known weaknesses
   windows have been checked.
 * The equivalence of the final netlist with the RTL leaves 1,358 of 81,045
   compare points, in the dequantizer's products, to random simulation.
-* The four-state reset check fails on the netlist for ``rst_n`` alone first
-  after power-up (see Resets).
+* With ``hclk`` stopped while ``rst_n`` is low, the power-up case runs on the
+  netlists from four random two-state starts only, since a four-state start
+  keeps the stopped domain unknown whatever the logic. The RTL run forces the
+  AHB side into every powered-up state instead.
 * Two mutants of the RTL survive the testbench. Neither changes an output.
 * Hold closes at FF by 11.8 ps in shift and 13.4 ps in func. The margin costs
   3,244 delay cells, 1,096 of them on scan links inside a clock leaf.

@@ -23,3 +23,5 @@ sg2,eco,29.65,0.00,14.70,0,,,,126998,a31e085
 sg3,final,36.4,0.00,10.8,0,0,,24795,122018,e7ca838
 sg4,final,62.7,0.00,11.8,0,0,0,24683,120873,ccede97
 release-1.1,final,62.7,0.00,11.8,0,0,0,24683,120873,250d095
+eco1,final,61.34,0.00,13.53,0,0,,24684,120890,4fde3b0
+eco2,final,62.7,0.00,12.2,0,0,,24684,120891,4fde3b0

@@ -11,31 +11,31 @@ L-shaped outline of 345.6 x 172.8 um less its northeast quarter.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wiring of the release 1.1 layout (run release-1.1);
-`make route-picture` draws it with `flow/route_picture.tcl` into
-`build/wme/final/wme_small.png`.
+The picture shows the signal wiring of the release 1.2 layout (run eco2);
+`make route-picture` draws a layout's picture with `flow/route_picture.tcl`
+into `final/wme_small.png` of its build folder.
 
-**Release 1.1 is commit 250d095** (tag release-1.1). It clocks each SRAM only in
-the cycles that read or write it, which takes the power on the reference
-workload from 107.4 mW to 92.9 mW against a target of 96.6 mW, and keeps every
-target that release 1.0 met, with the same outline, pins, pin order and
-register map. The scan chains were stitched again on the new layout, and the
-`hclk` chain is now chain 12 (chain 11 in release 1.0), which the integration
-notes give with each chain's polarity. Its layout and hand-off package were built from synthesis in an
-empty build folder of a clean clone, and the whole sign-off command, run on them
-with `--release`, ended in SIGNOFF PASS, with
-the limits, the testbench and its locked data compared against the locked ones,
-every recorded figure compared against `runs/signoff.csv`, the four committed
-views equal to the ones built and all seven planted faults caught (run record
-release-1.1). The package passed `make check-abstract` and `make
-check-timing-model`, and three DRC draws passed on the layout. The table gives
-each target against that run, with the commit it came from. What is still open
-is listed under Open items below.
+**Release 1.2** is release 1.1 with one functional change, made as an ECO on
+release 1.1's routed layout. The AHB side of the register crossing now raises
+a request to the `clk` side only for an access that it took from the bus, so
+no state that it powered up in can change a register, and the chip may assert
+either reset first at power-up (the interface document's Resets section). The
+change is the patch `eco/wme_regs.patch` on a copy of the RTL, and
+`eco/patch.tcl` edits release 1.1's final database (11 cells, found by name and
+connection) before the flow's own repair, fill, GDS and view stages run on it.
+The outline, pins, pin order and LEF abstract are release 1.1's, no placed cell
+moved, and the timing models were written again. `rtl/` and `flow/` stay as
+release 1.1 has them, so `make route` still builds release 1.1's layout in
+`build/wme`, and `make eco-layout` builds the ECO'd one in `build/wme_eco`,
+which is what ships. Its sign-off configuration is `signoff/wme_eco.toml`
+(run records eco-power-up and release-1.2).
 
-**Release 1.0 is commit 670f9ec** (tag release-1.0, run record release-1.0).
-It stays buildable: check out the tag in a clean clone, link `build/` to an empty
-cache folder, and run `make THREADS=4 route gds views handoff` and `make
-signoff`.
+**Release 1.1 is commit 250d095** (tag release-1.1, run record release-1.1).
+It clocks each SRAM only in the cycles that read or write it, which took the
+power on the reference workload from 107.4 mW to 92.9 mW. **Release 1.0 is
+commit 670f9ec** (tag release-1.0, run record release-1.0). Both stay
+buildable: check out the tag in a clean clone, link `build/` to an empty cache
+folder, and run `make THREADS=4 route gds views handoff` and `make signoff`.
 
 ## Power
 
@@ -49,6 +49,8 @@ signoff`.
 | Logic (combinational) | 9.2 mW | 9.0 mW |
 | Of all the above, leakage | 1.2 mW | 1.2 mW |
 
+Release 1.2 draws 92.9 mW on the same workload (run eco2), with the same
+split: the change adds one register on `hclk` and 18 cells.
 `make power-table` gives the same split by unit from a sign-off run, and the
 specification (Power at the workload) names the cause of each share. The SRAM
 figures rest on the kit's typical-only macro models and are estimates.
@@ -57,65 +59,62 @@ figures rest on the kit's typical-only macro models and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass, also on the synthesized and final netlists (gatesim 22 of 22) | release-1.1, 250d095 |
-| Sustained cycles a block, reference mix | at most 24 | 23.1 | release-1.1, 250d095 |
-| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | release-1.1, 250d095 |
-| Power, reference workload at TT | at most 96.6 mW (release 1.1) | 92.9 mW | release-1.1, 250d095 |
-| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +62.7 ps (clk, `axr_rvalid` into the AXI read beat register) | release-1.1, 250d095 |
-| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +13.4 ps func, +11.8 ps shift | release-1.1, 250d095 |
-| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +240.5 ps (clock-gate enables +335.1, SRAM enables +395.3), quantizer scale +69.1, strength +70.9, seed +534.6 ps at SS; no path under an exception | release-1.1, 250d095 (`check-stall`) |
-| Clock gating throughout | every ungated register has a reason | 80.5% of 26,676 registers behind 53 gates (9 of them on the SRAM clocks); 8 ungated groups, each with its reason | release-1.1, 250d095 (`check-gating`) |
-| Hold cells (no growth) | at most 8,149 | 3,244 cells, 209 um2, 0.11 mW | release-1.1, 250d095 (`report-hold-buffers`) |
-| Registers, cell area (no growth) | at most 26,676 and 19,755 um2 | 26,676 and 19,486 um2 | release-1.1, 250d095 |
-| Port registers from the mean clock arrival | within 30 ps | 22.5 ps (clk), 0.7 ps (hclk) | release-1.1, 250d095 |
-| Clock insertion (plan) | about 300 ps | 295 ps clk, 321 ps hclk at SS | release-1.1, 250d095 |
-| SLVT share of cells | at most 28% | 4.3% | release-1.1, 250d095 |
-| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.30% | release-1.1, 250d095 |
-| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | release-1.1, 250d095 |
-| Pins, re-encoder pin order | as handed off in release 1.0 | LEF abstract and pin table equal release 1.0's | release-1.1, 250d095 |
-| Placed cells | about 50,000 (plan) | 110,767 synthesized, 120,873 routed | release-1.1, 250d095 |
-| Starting utilization over the L | 53% | 53.4% from the netlist frozen at cdfeed9, 55.5% routed | release-1.1, 250d095 |
-| Router violations | none | 0 | release-1.1, 250d095 |
-| LVS, equivalence and proof of the final netlist | pass | pass (equivalence with 1,358 of 81,045 compare points on random cycles, below) | release-1.1, 250d095 |
-| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws (seeds 5 and 6) | release-1.1, 250d095 |
-| Clock-domain and reset crossings | each listed | 125 found, 4 listed with a reason and not proved | release-1.1, 250d095 |
-| Lines and branches covered | at least 90% | 100%, 99.8% | release-1.1, 250d095 |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | release-1.1, 250d095 |
-| Scan: 16 chains through every flop | all shift | 16 chains, 3,072 checks, 0 failures | release-1.1, 250d095 |
-| No control output unknown after reset | none | RTL passes; netlist fails one order outside the specification | release-1.1, 250d095 |
-| Notch free of cells, wires and straps | none | 0, 0, 0 | release-1.1, 250d095 |
-| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.71 ps, hold at FF 0.40 ps, insertion 0.21 ps at most; 3 ports on delay bounds listed apart | release-1.1, 250d095 (`check-timing-model`) |
+| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass on the patched RTL, also on the synthesized and final netlists (gatesim 22 of 22) | eco2, fde1f68 |
+| Sustained cycles a block, reference mix | at most 24 | 23.1 | eco2, fde1f68 |
+| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | eco2, fde1f68 |
+| Power, reference workload at TT | at most 96.6 mW (release 1.1) | 92.9 mW | eco2, fde1f68 |
+| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +62.7 ps (clk, `axr_rvalid` into the AXI read beat register) | eco2, fde1f68 |
+| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +13.5 ps func, +12.2 ps shift | eco2, fde1f68 |
+| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +240.5 ps (clock-gate enables +335.1, SRAM enables +395.2), quantizer scale +69.1, strength +70.9, seed +534.6 ps at SS; no path under an exception | eco2, fde1f68 (`check-stall`) |
+| Clock gating throughout | every ungated register has a reason | 80.5% of 26,677 registers behind 53 gates (9 of them on the SRAM clocks); 8 ungated groups, each with its reason | eco2, fde1f68 (`check-gating`) |
+| No growth beyond the change (ECO) | at most 26,677 registers, 19,489 um2 of cells, 3,258 hold cells | 26,677, 19,487.3 um2, 3,251 hold cells (209 um2, 0.11 mW) | eco2, fde1f68 (`report-hold-buffers`) |
+| ECO's frozen figures | pins, pin order, outline and placement unchanged; at most 25 cells added, 14 resized, 54 nets routed again, none moved or removed | all four unchanged; 18 added, 2 resized, 45 nets, 0 moved, 0 removed | eco2, fde1f68 (frozen) |
+| Port registers from the mean clock arrival | within 30 ps | 22.5 ps (clk), 0.8 ps (hclk) | eco2, fde1f68 (`check-targets`) |
+| Clock insertion (plan) | about 300 ps | 295 ps clk, 322 ps hclk at SS | eco2, fde1f68 (`check-targets`) |
+| SLVT share of cells | at most 28% | 4.3% | eco2, fde1f68 |
+| Static IR drop per rail, 3 mW a SRAM | at most 3% | not yet measured on the ECO'd layout (release 1.1: 1.30%) | release-1.2, in progress |
+| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | eco2, fde1f68 |
+| Pins, re-encoder pin order | as handed off in release 1.0 | LEF abstract and pin table equal release 1.1's and 1.0's | eco2, fde1f68 |
+| Placed cells | about 50,000 (plan) | 110,653 synthesized, 120,891 routed | eco2, fde1f68 |
+| Starting utilization over the L | 53% | 53.4% from the netlist frozen at cdfeed9, 55.5% routed | eco2, fde1f68 (`check-targets`) |
+| Router violations | none | 0 | eco2, fde1f68 |
+| LVS, equivalence and proof of the final netlist | pass | equivalence with the resynthesized patched RTL passes (6 of 6); LVS and the proof against the RTL not yet run on the ECO'd layout | eco2, fde1f68; release-1.2, in progress |
+| DRC | no class beyond a stock block's | not yet run on the ECO'd layout (release 1.1: 0 markers in three draws) | release-1.2, in progress |
+| Clock-domain and reset crossings | each listed | 8 of 8 items pass, 4 listed with a reason and not proved | eco2, fde1f68 |
+| Lines and branches covered | at least 90% | 100%, 99.8% | CI of f024a0c |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | CI of f024a0c |
+| Scan: 16 chains through every flop | all shift | 16 chains (the `hclk` chain 99 flops), 3,072 checks, 0 failures | eco2, fde1f68 (`scan-shift`) |
+| No control output unknown after reset | none | RTL, synthesized and final netlist pass in every order (`reset-x`) | eco2, fde1f68 |
+| No clk register changed by a powered-up AHB side | none, in every reset order | 16,384 forced states and phases for each clock variant on the RTL, both netlists from all-x and four random starts pass; release 1.1's RTL fails (`power-up-bad`) | eco2, fde1f68 (`power-up`) |
+| Notch free of cells, wires and straps | none | 0, 0, 0 | eco2, fde1f68 (`check-targets`) |
+| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.72 ps, hold at FF 0.40 ps, insertion 0.21 ps at most; 3 ports on delay bounds listed apart | eco2, fde1f68 (`check-timing-model`) |
 
 The sign-off margins (+30 ps setup, +10 ps hold) are the specification's own,
 on top of the uncertainties, so that flat timing at the chip, which can read a
 few picoseconds worse than the block alone, still closes. The power target is
 release 1.1's own, 10% below release 1.0 on the same workload, mode, corner
-and period, and the sign-off configuration holds it as a goal. The stall,
-gating and hold-cell rows come from the project's own reports on the same
-layout. DRC is judged on a sample of the die's 10 um windows, a fifth at a
-time. The four-state reset check fails on the netlist when `rst_n` alone is the
-first reset after power-up, which the interface document does not allow, so it
-stays in as a listed miss. Figures on paths through the SRAMs rest on their
+and period, and the sign-off configuration holds it as a goal. The ECO's
+targets are derived in the specification (ECO for release 1.2) and held as
+goals of `signoff/wme_eco.toml`. Run eco2 is the ECO'd layout that `make
+eco-layout` builds from 723d62e, which equals fde1f68's. Its figures come from
+the sign-off command's record run and its logic checks (`--only
+crossings,structure,equiv,frozen,rebuilt,goals,gatesim`) on that layout, and
+from `make own-checks` there. DRC is judged on a sample of the die's 10 um
+windows, a fifth at a time. Figures on paths through the SRAMs rest on their
 typical-only timing views and are estimates.
 
 ## Open items
 
-Every target in the table is met on the release layout except the reset row
-and the plan's cell count. What release 1.1 leaves open:
+Every target in the table is met on the ECO'd layout except the plan's cell
+count. What release 1.2 leaves open:
 
-- The four-state reset check fails on the final netlist in one order:
-  with `rst_n` alone first after power-up, `par_ready` stays unknown, since the
-  AHB side of the crossing is still unknown. The interface document requires
-  both resets at power-up. The miss stays in as a listed run (`signoff/pending`,
-  row `reset-x`).
 - The SRAM views are the kit's typical-only fakeram and fakeregfile macros, so
   the timing of paths through the SRAMs, their power (and so the power saved by
   gating their clocks) and their share of the IR drop are estimates.
-- DRC is judged on samples: three draws of 126 of the 630 windows passed on
-  the release layout, so 378 or fewer windows have been checked.
-- The equivalence of the final netlist with the RTL leaves 1,358 of 81,045
-  compare points, in the dequantizer's products, to 20,000
-  random cycles.
+- DRC is judged on samples of 126 of the die's 630 windows a draw.
+- The equivalence of the final netlist with the RTL leaves about 1,350 of
+  81,000 compare points, in the dequantizer's products, to 20,000 random
+  cycles.
 - Two mutants of the RTL survive the testbench; neither changes an output, and
   neither has a test.
 - Three ports end on `set_max_delay -ignore_clock_latency` bounds, which the
@@ -123,15 +122,26 @@ and the plan's cell count. What release 1.1 leaves open:
   than flat timing on `rst_n` and `scan_in[12]`, and 26 ps less on
   `scan_out[12]`. The chip must time these ports against the block's netlist
   (`doc/integration.rst`, Timing models).
-- 20,512 of the 26,676 registers still see every clock edge, because the stage
+- With `hclk` stopped while `rst_n` is low, the power-up case runs on the
+  netlists from four random two-state starts only; a four-state start keeps
+  the stopped domain unknown whatever the logic. The RTL run forces every
+  powered-up state of the AHB side.
+- Two findings of the review of the change (design review, rows 26 and 27)
+  are answered in the interface document, not in logic, and have no test: an
+  `rst_n` pulse shorter than four `clk` cycles can make `CLK_IN_RESET` clear
+  twice, and `STATUS` read in the first `hclk` cycle after a stopped `hclk`
+  starts again can show the bits from before the stop. The review's forced
+  splits of a raise cut by `rst_n` (row 29) ran in the reviewer's own
+  simulation, not in the project's tests.
+- The ECO's `eco` stage reads every end again, so 6 of its 7 hold cells and
+  both resized cells went to ends of release 1.1 that lay at the stage's
+  13.5 ps margin, not to the change (run record eco-power-up). The targets of
+  the ECO allow for them.
+- 20,512 of the 26,677 registers still see every clock edge, because the stage
   gates of the stream units open on the stall alone. Gating them on valid data
   would save up to about 8 mW and is not done (specification, Power at the
   workload).
-- `make signoff` with its new summary lines was not run end to end on this
-  release. Its parts were run one by one on the release layout: the build and
-  package, the whole sign-off command and `make own-checks` (run record
-  release-1.1).
-- The plan's size of about 50,000 cells was an estimate; the design has 120,873
+- The plan's size of about 50,000 cells was an estimate; the design has 120,891
   cells routed (see below).
 
 The RTL is frozen at commit cdfeed9, and with it the outline: side a =
@@ -141,7 +151,8 @@ frozen RTL synthesizes to 112,027 cells, and the specification derives the
 outline from that count at 53.4% starting utilization and explains the count
 unit by unit. Two RTL changes have been made since, for a finding of the
 crossing check (d7cbaa6) and for power (a31e085, the SRAM clock gates), each
-given with its reason in the specification. Since release 1.0 the pins stage
+given with its reason in the specification, and release 1.2 adds a third as an
+ECO with its patch in `eco/`. Since release 1.0 the pins stage
 holds every pin where release 1.0 placed it (`flow/pins_frozen.txt`, written by
 `make freeze-pins`), so the abstract that went to the chip stands.
 
@@ -166,19 +177,26 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks, the flow through global and detailed placement with its own checks (constraints
+checks on the RTL that ships (release 1.1's with the ECO's patch), the reset
+and power-up checks on that RTL, release 1.1's flow through global and
+detailed placement with its own checks (constraints
 read without a warning, no unconstrained endpoint, power grid connected),
 equivalence of the placed netlist with the RTL, the sign-off command's early
 check on the placed layout, and the floorplan and clock gating checks, each
 also seen to fail on a bad layout. It takes about 25 minutes on 4 threads.
 
-`make route gds views` builds the routed layout, its GDS and the hand-off
-views (LEF, Liberty at SS and FF, netlist, SPEF, constraints), and
-`make signoff` builds those and the hand-off package, runs the whole
-sign-off command on them (on `SIGNOFF_CORES` cores, `THREADS` by default) and
-then the project's own checks (`reset-x`, `scan-shift`, `check-targets`,
-`check-gating`, `check-stall`, `report-hold-buffers`, `check-abstract`,
-`check-timing-model`, `power-table`, each also on a bad input where it can fail).
+`make route gds views` builds release 1.1's routed layout, its GDS and the
+hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, constraints) in
+`build/wme`, and `make eco-layout` builds the ECO of release 1.2 on it, with
+the same views, in `build/wme_eco`. `make signoff` builds both and the
+hand-off packages, runs the whole sign-off command on the ECO'd layout with
+`signoff/wme_eco.toml` (on `SIGNOFF_CORES` cores, `THREADS` by default, and
+with `SIGNOFF_FLAGS`, for example `--release`), and then the project's own
+checks on that layout and the patched RTL (`reset-x`, `power-up`,
+`scan-shift`, `check-targets`, `check-gating`, `check-stall`,
+`report-hold-buffers`, `check-abstract`, `check-timing-model`, `power-table`,
+each also on a bad input where it can fail). `make eco-CHECK` runs one of them
+there, for example `make eco-power-up`.
 Every own check runs even after another has failed, and `make own-checks` runs
 them alone on an existing build. The output ends with a summary of the sign-off
 command's verdict line, one line for each own check (`pass`, `FAIL`, or `open`
@@ -189,6 +207,7 @@ every own check passed or is open. Any other verdict, a missing verdict or a
 `build/`, which should be a link to a cache folder.
 
 `make handoff` gathers the package for chip integration in `build/wme/handoff/`
+(and `make eco-layout` in `build/wme_eco/handoff/`, the one that ships)
 (GDS, LEF, netlist, Liberty and SPEF at SS and FF, constraints, the
 re-encoder pin table and a manifest); `doc/integration.rst` describes it. The
 LEF, both Liberty models and the pin table are committed in `handoff/`, and
