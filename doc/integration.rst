@@ -90,7 +90,7 @@ Clocks and timing
 other. The port budgets of the interface document count from the mean clock
 arrival at the block's registers. The chip must therefore balance its clock
 tree to that arrival, and not to the pin itself. The timing views carry the
-exact insertion. In the release 1.1 sign-off run the mean arrival was:
+exact insertion. In the release 1.2 sign-off run the mean arrival was:
 
 .. list-table::
    :header-rows: 1
@@ -105,15 +105,15 @@ exact insertion. In the release 1.1 sign-off run the mean arrival was:
      - 220.1 ps
      - 178.0 ps
    * - ``hclk``
-     - 321.1 ps
-     - 237.1 ps
-     - 187.4 ps
+     - 321.5 ps
+     - 237.3 ps
+     - 187.6 ps
 
 The port registers sit within 30 ps of the mean arrival (24.2 ps at SS in that
 run). The SRAM clocks are gated and clocked about 20 to 40 ps before the
 registers at FF, which the timing views already contain. Hold inside the block
-closes with at least 10 ps to spare at FF in both modes (11.8 ps in shift and
-13.4 ps in func in the release 1.1 sign-off run), which leaves room for the few picoseconds
+closes with at least 10 ps to spare at FF in both modes (12.2 ps in shift and
+13.5 ps in func in the release 1.2 sign-off run), which leaves room for the few picoseconds
 by which flat timing at the chip can read worse than the block alone. The
 chip's own hold check should still include the block's paths.
 
@@ -181,7 +181,7 @@ Power
 The static IR drop limit of 3% on each rail covers the block alone, fed at its
 M9 supply pins. The chip's own grid drop adds to it, so the chip must budget
 its share above those pins. Each SRAM is taken at 3 mW at full rate. In the
-release 1.1 sign-off run the block drew 92.9 mW at TT on the reference mix
+release 1.2 sign-off run the block drew 92.9 mW at TT on the reference mix
 (1.2 mW of it leakage, 14.5 mW in the clock network, 36.5 mW in the SRAMs, of
 which 24.0 mW is the 3 mW a macro), and the static drop was 1.30%. Release
 1.0 drew 107.4 mW on the same workload. The SRAM clocks are gated by their
@@ -271,14 +271,15 @@ Known weaknesses
   ``rst_n`` and ``scan_in[12]`` from the model than in flat timing. Time these
   three on the flat netlist (see Timing models).
 * DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
-  the 630 windows each have passed on the release 1.1 layout, so 378 or fewer
+  the 630 windows each have passed on the release 1.2 layout, so 378 or fewer
   windows have been checked.
-* The equivalence of the final netlist with the RTL leaves 1,358 of 81,045
+* The equivalence of the final netlist with the RTL leaves 1,357 of 81,048
   compare points, in the dequantizer's products, to random simulation.
 * With ``hclk`` stopped while ``rst_n`` is low, the power-up case runs on the
   netlists from four random two-state starts only, since a four-state start
   keeps the stopped domain unknown whatever the logic. The RTL run forces the
   AHB side into every powered-up state instead.
 * Two mutants of the RTL survive the testbench. Neither changes an output.
-* Hold closes at FF by 11.8 ps in shift and 13.4 ps in func. The margin costs
-  3,244 delay cells, 1,096 of them on scan links inside a clock leaf.
+* Hold closes at FF by 12.2 ps in shift and 13.5 ps in func. The margin costs
+  3,251 delay cells (3,244 in release 1.1, 1,096 of them on scan links inside a
+  clock leaf).

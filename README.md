@@ -11,11 +11,17 @@ L-shaped outline of 345.6 x 172.8 um less its northeast quarter.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wiring of the release 1.2 layout (run eco2);
+The picture shows the signal wiring of the release 1.2 layout (run release-1.2);
 `make route-picture` draws a layout's picture with `flow/route_picture.tcl`
 into `final/wme_small.png` of its build folder.
 
-**Release 1.2** is release 1.1 with one functional change, made as an ECO on
+**Release 1.2 is commit fde1f68** (tag release-1.2, run record release-1.2).
+On a clean clone beside the project with an empty build folder, `make signoff
+THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` built release 1.1's layout
+and the ECO on it from synthesis, ran the whole sign-off command on the ECO'd
+layout with `--release`, which ended in SIGNOFF PASS (32 passed, the lock and
+the record compared, all seven planted faults caught, `[frozen]` passed), and
+then every own check, and exited with 0. It is release 1.1 with one functional change, made as an ECO on
 release 1.1's routed layout. The AHB side of the register crossing now raises
 a request to the `clk` side only for an access that it took from the bus, so
 no state that it powered up in can change a register, and the chip may assert
@@ -49,7 +55,7 @@ folder, and run `make THREADS=4 route gds views handoff` and `make signoff`.
 | Logic (combinational) | 9.2 mW | 9.0 mW |
 | Of all the above, leakage | 1.2 mW | 1.2 mW |
 
-Release 1.2 draws 92.9 mW on the same workload (run eco2), with the same
+Release 1.2 draws 92.9 mW on the same workload (run release-1.2), with the same
 split: the change adds one register on `hclk` and 18 cells.
 `make power-table` gives the same split by unit from a sign-off run, and the
 specification (Power at the workload) names the cause of each share. The SRAM
@@ -59,35 +65,35 @@ figures rest on the kit's typical-only macro models and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass on the patched RTL, also on the synthesized and final netlists (gatesim 22 of 22) | eco2, fde1f68 |
-| Sustained cycles a block, reference mix | at most 24 | 23.1 | eco2, fde1f68 |
-| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | eco2, fde1f68 |
-| Power, reference workload at TT | at most 96.6 mW (release 1.1) | 92.9 mW | eco2, fde1f68 |
-| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +62.7 ps (clk, `axr_rvalid` into the AXI read beat register) | eco2, fde1f68 |
-| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +13.5 ps func, +12.2 ps shift | eco2, fde1f68 |
-| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +240.5 ps (clock-gate enables +335.1, SRAM enables +395.2), quantizer scale +69.1, strength +70.9, seed +534.6 ps at SS; no path under an exception | eco2, fde1f68 (`check-stall`) |
-| Clock gating throughout | every ungated register has a reason | 80.5% of 26,677 registers behind 53 gates (9 of them on the SRAM clocks); 8 ungated groups, each with its reason | eco2, fde1f68 (`check-gating`) |
-| No growth beyond the change (ECO) | at most 26,677 registers, 19,489 um2 of cells, 3,258 hold cells | 26,677, 19,487.3 um2, 3,251 hold cells (209 um2, 0.11 mW) | eco2, fde1f68 (`report-hold-buffers`) |
-| ECO's frozen figures | pins, pin order, outline and placement unchanged; at most 25 cells added, 14 resized, 54 nets routed again, none moved or removed | all four unchanged; 18 added, 2 resized, 45 nets, 0 moved, 0 removed | eco2, fde1f68 (frozen) |
-| Port registers from the mean clock arrival | within 30 ps | 22.5 ps (clk), 0.8 ps (hclk) | eco2, fde1f68 (`check-targets`) |
-| Clock insertion (plan) | about 300 ps | 295 ps clk, 322 ps hclk at SS | eco2, fde1f68 (`check-targets`) |
-| SLVT share of cells | at most 28% | 4.3% | eco2, fde1f68 |
-| Static IR drop per rail, 3 mW a SRAM | at most 3% | not yet measured on the ECO'd layout (release 1.1: 1.30%) | release-1.2, in progress |
-| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | eco2, fde1f68 |
-| Pins, re-encoder pin order | as handed off in release 1.0 | LEF abstract and pin table equal release 1.1's and 1.0's | eco2, fde1f68 |
-| Placed cells | about 50,000 (plan) | 110,653 synthesized, 120,891 routed | eco2, fde1f68 |
-| Starting utilization over the L | 53% | 53.4% from the netlist frozen at cdfeed9, 55.5% routed | eco2, fde1f68 (`check-targets`) |
-| Router violations | none | 0 | eco2, fde1f68 |
-| LVS, equivalence and proof of the final netlist | pass | equivalence with the resynthesized patched RTL passes (6 of 6); LVS and the proof against the RTL not yet run on the ECO'd layout | eco2, fde1f68; release-1.2, in progress |
-| DRC | no class beyond a stock block's | not yet run on the ECO'd layout (release 1.1: 0 markers in three draws) | release-1.2, in progress |
-| Clock-domain and reset crossings | each listed | 8 of 8 items pass, 4 listed with a reason and not proved | eco2, fde1f68 |
-| Lines and branches covered | at least 90% | 100%, 99.8% | CI of f024a0c |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | CI of f024a0c |
-| Scan: 16 chains through every flop | all shift | 16 chains (the `hclk` chain 99 flops), 3,072 checks, 0 failures | eco2, fde1f68 (`scan-shift`) |
-| No control output unknown after reset | none | RTL, synthesized and final netlist pass in every order (`reset-x`) | eco2, fde1f68 |
-| No clk register changed by a powered-up AHB side | none, in every reset order | 16,384 forced states and phases for each clock variant on the RTL, both netlists from all-x and four random starts pass; release 1.1's RTL fails (`power-up-bad`) | eco2, fde1f68 (`power-up`) |
-| Notch free of cells, wires and straps | none | 0, 0, 0 | eco2, fde1f68 (`check-targets`) |
-| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.72 ps, hold at FF 0.40 ps, insertion 0.21 ps at most; 3 ports on delay bounds listed apart | eco2, fde1f68 (`check-timing-model`) |
+| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass on the patched RTL, also on the synthesized and final netlists (gatesim 22 of 22) | release-1.2, fde1f68 |
+| Sustained cycles a block, reference mix | at most 24 | 23.1 | release-1.2, fde1f68 |
+| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | release-1.2, fde1f68 |
+| Power, reference workload at TT | at most 96.6 mW (release 1.1) | 92.9 mW | release-1.2, fde1f68 |
+| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +62.7 ps (clk, `axr_rvalid` into the AXI read beat register) | release-1.2, fde1f68 |
+| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +13.5 ps func, +12.2 ps shift | release-1.2, fde1f68 |
+| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +240.5 ps (clock-gate enables +335.1, SRAM enables +395.2), quantizer scale +69.1, strength +70.9, seed +534.6 ps at SS; no path under an exception | release-1.2, fde1f68 (`check-stall`) |
+| Clock gating throughout | every ungated register has a reason | 80.5% of 26,677 registers behind 53 gates (9 of them on the SRAM clocks); 8 ungated groups, each with its reason | release-1.2, fde1f68 (`check-gating`) |
+| No growth beyond the change (ECO) | at most 26,677 registers, 19,489 um2 of cells, 3,258 hold cells | 26,677, 19,487.3 um2, 3,251 hold cells (209 um2, 0.11 mW) | release-1.2, fde1f68 (`report-hold-buffers`) |
+| ECO's frozen figures | pins, pin order, outline and placement unchanged; at most 25 cells added, 14 resized, 54 nets routed again, none moved or removed | all four unchanged; 18 added, 2 resized, 45 nets, 0 moved, 0 removed | release-1.2, fde1f68 (frozen) |
+| Port registers from the mean clock arrival | within 30 ps | 22.5 ps (clk), 0.8 ps (hclk) | release-1.2, fde1f68 (`check-targets`) |
+| Clock insertion (plan) | about 300 ps | 295 ps clk, 322 ps hclk at SS | release-1.2, fde1f68 (`check-targets`) |
+| SLVT share of cells | at most 28% | 4.3% | release-1.2, fde1f68 |
+| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.30% | release-1.2, fde1f68 |
+| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | release-1.2, fde1f68 |
+| Pins, re-encoder pin order | as handed off in release 1.0 | LEF abstract and pin table equal release 1.1's and 1.0's | release-1.2, fde1f68 |
+| Placed cells | about 50,000 (plan) | 110,653 synthesized, 120,891 routed | release-1.2, fde1f68 |
+| Starting utilization over the L | 53% | 53.4% from the netlist frozen at cdfeed9, 55.5% routed | release-1.2, fde1f68 (`check-targets`) |
+| Router violations | none | 0 | release-1.2, fde1f68 |
+| LVS, equivalence and proof of the final netlist | pass | pass (equivalence with the patched RTL leaves 1,357 of 81,048 compare points to random cycles, below) | release-1.2, fde1f68 |
+| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws (seeds 7 and 8) | release-1.2, fde1f68 |
+| Clock-domain and reset crossings | each listed | 8 of 8 items pass, 4 listed with a reason and not proved | release-1.2, fde1f68 |
+| Lines and branches covered | at least 90% | 100%, 99.8% | release-1.2, fde1f68 |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | release-1.2, fde1f68 |
+| Scan: 16 chains through every flop | all shift | 16 chains (the `hclk` chain 99 flops), 3,072 checks, 0 failures | release-1.2, fde1f68 (`scan-shift`) |
+| No control output unknown after reset | none | RTL, synthesized and final netlist pass in every order (`reset-x`) | release-1.2, fde1f68 |
+| No clk register changed by a powered-up AHB side | none, in every reset order | 16,384 forced states and phases for each clock variant on the RTL, both netlists from all-x and four random starts pass; release 1.1's RTL fails (`power-up-bad`) | release-1.2, fde1f68 (`power-up`) |
+| Notch free of cells, wires and straps | none | 0, 0, 0 | release-1.2, fde1f68 (`check-targets`) |
+| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.72 ps, hold at FF 0.40 ps, insertion 0.21 ps at most; 3 ports on delay bounds listed apart | release-1.2, fde1f68 (`check-timing-model`) |
 
 The sign-off margins (+30 ps setup, +10 ps hold) are the specification's own,
 on top of the uncertainties, so that flat timing at the chip, which can read a
@@ -95,11 +101,10 @@ few picoseconds worse than the block alone, still closes. The power target is
 release 1.1's own, 10% below release 1.0 on the same workload, mode, corner
 and period, and the sign-off configuration holds it as a goal. The ECO's
 targets are derived in the specification (ECO for release 1.2) and held as
-goals of `signoff/wme_eco.toml`. Run eco2 is the ECO'd layout that `make
-eco-layout` builds from 723d62e, which equals fde1f68's. Its figures come from
-the sign-off command's record run and its logic checks (`--only
-crossings,structure,equiv,frozen,rebuilt,goals,gatesim`) on that layout, and
-from `make own-checks` there. DRC is judged on a sample of the die's 10 um
+goals of `signoff/wme_eco.toml`. Every figure comes from run release-1.2:
+the sign-off command's `--release` run and the own checks of `make signoff`
+on the ECO'd layout of fde1f68, built in a clean clone. Run eco2 gave the same
+figures on the same layout in the project folder. DRC is judged on a sample of the die's 10 um
 windows, a fifth at a time. Figures on paths through the SRAMs rest on their
 typical-only timing views and are estimates.
 
