@@ -110,18 +110,24 @@ power-up: $(CELL_MODELS)
 	  done;); \
 	exit $$failed
 
-# Release 1.1's RTL, without the ECO's patch, must fail with hclk stopped: a powered-up state
-# raises a request that the register file takes as a write.
-POWER_UP_BAD_RTL = rtl/wme_pkg.sv $(filter-out rtl/wme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A copy of the RTL with release 1.1's request crossing (tests/faults/power_up_release_1_1.patch)
+# must fail with hclk stopped: a powered-up state raises a request that the register file takes as
+# a write.
+POWER_UP_BAD_PATCH = tests/faults/power_up_release_1_1.patch
 
 power-up-bad:
-	@mkdir -p $(POWER_UP_DIR)
-	@printf '%s\n' $(POWER_UP_BAD_RTL) sim/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) $(POWER_UP_BENCH) > $(POWER_UP_DIR)/bad.f
-	@failed=0; $(call sim_run,$(POWER_UP_DIR)/bad.f,$(SIM) +define+POWER_UP_STATES --top tb_power_up +clock=stopped,$(POWER_UP_DIR)/bad.log,RTL without the patch); \
+	@rm -rf $(POWER_UP_DIR)/bad_rtl
+	@mkdir -p $(POWER_UP_DIR)/bad_rtl/rtl
+	@cp $(RTL_FILES) $(POWER_UP_DIR)/bad_rtl/rtl/
+	patch -s -p1 -d $(POWER_UP_DIR)/bad_rtl -i $(CURDIR)/$(POWER_UP_BAD_PATCH)
+	@! grep -q request_pending $(POWER_UP_DIR)/bad_rtl/rtl/wme_regs.sv || { echo "the bad copy still has request_pending"; exit 1; }
+	@printf '%s\n' $(addprefix $(POWER_UP_DIR)/bad_rtl/rtl/,$(notdir $(RTL_FILES))) sim/ICGx2_ASAP7_75t_L.sv \
+	  $(MACRO_MODELS) $(POWER_UP_BENCH) > $(POWER_UP_DIR)/bad.f
+	@failed=0; $(call sim_run,$(POWER_UP_DIR)/bad.f,$(SIM) +define+POWER_UP_STATES --top tb_power_up +clock=stopped,$(POWER_UP_DIR)/bad.log,RTL with release 1.1's crossing); \
 	  $(call power_up_summary,$(POWER_UP_DIR)/bad.log); \
 	  if [ $$failed = 1 ] && grep -q "the register file takes an access" $(POWER_UP_DIR)/bad.log; then \
-	    echo "the check failed the RTL without the patch on a write that no master made, as it must"; \
-	  else echo "the check did not fail the RTL without the patch on a write that no master made"; exit 1; fi
+	    echo "the check failed release 1.1's crossing on a write that no master made, as it must"; \
+	  else echo "the check did not fail release 1.1's crossing on a write that no master made"; exit 1; fi
 
 # scan shift of the routed netlist once it exists, else of the stitched one
 SCAN_DIR = $(BUILD_DIR)/scan_shift
