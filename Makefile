@@ -10,7 +10,6 @@ include tools/equivalence.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/power.mk
-include eco/eco.mk
 
 # continuous integration
 # Every step runs even after an earlier one failed, so that one run shows all failures, and any
@@ -42,15 +41,11 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 ci-lock:
 	$(call timed,signoff lock)
 
-# The function checks and the reset checks read the RTL that ships, release 1.1's with the ECO's
-# patch; the layout steps build release 1.1's layout, on which the ECO is made.
 ci-function:
-	$(call timed,$(MAKE) --no-print-directory eco-rtl && \
-	  signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function)
+	$(call timed,signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function)
 
 ci-reset:
-	$(call timed,$(MAKE) --no-print-directory eco-rtl && \
-	  $(MAKE) --no-print-directory eco-reset-x eco-power-up eco-reset-x-bad eco-power-up-bad SIM_NETLISTS=)
+	$(call timed,$(MAKE) --no-print-directory reset-x power-up reset-x-bad power-up-bad SIM_NETLISTS=)
 
 ci-flow:
 	$(call timed,$(MAKE) --no-print-directory global_place)
@@ -68,19 +63,14 @@ ci-floorplan: ci-flow
 # Each check runs in a make of its own, so that one failure stops none of the others, and its result
 # goes to OWN_RECORD. A failed check is open, not failed, while signoff/pending has a row under its
 # name. The hand-off package is read as it stands, because signoff has just built it and a check
-# run from here must never start the layout flow again. What ships since release 1.2 is the ECO'd
-# layout, so the checks read the ECO build, its patched RTL and its sign-off run.
+# run from here must never start the layout flow again.
 OWN_CHECKS = reset-x power-up power-up-bad scan-shift check-targets check-gating check-gating-bad check-stall check-stall-bad \
   report-hold-buffers report-hold-buffers-bad check-abstract check-abstract-bad \
   check-timing-model check-timing-model-bad power-table power-table-bad
-SIGNOFF_NAME = wme_eco
-OWN_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" POWER_RUN=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)
-OWN_RECORD = $(ECO_BUILD)/targets/own_checks.txt
+SIGNOFF_NAME = wme
+OWN_CHECK_VARS = POWER_RUN=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+OWN_RECORD = $(BUILD_DIR)/targets/own_checks.txt
 PENDING = signoff/pending
-
-# one own check on the ECO build, for example make eco-reset-x; the package is read as it stands
-eco-%:
-	@$(MAKE) --no-print-directory -o handoff $(OWN_CHECK_VARS) $*
 
 define run_own_checks
 mkdir -p $(dir $(OWN_RECORD)); rm -f $(OWN_RECORD); \
@@ -109,8 +99,8 @@ own-checks:
 	@$(run_own_checks)
 	@echo; $(own_summary); exit $$(( failed > 0 ))
 
-# whole sign-off: release 1.1's layout, the ECO on it to GDS with its views, the sign-off command on
-# the ECO'd layout alone on the machine, then the own checks. SIGNOFF_FLAGS may add --release. The
+# whole sign-off: the layout to GDS with its views and package, the sign-off command on it alone on
+# the machine, then the own checks. SIGNOFF_FLAGS may add --release. The
 # summary at the end gives the command's verdict, a line for each own check and the result, which
 # passes only on SIGNOFF PASS with every own check passed or open.
 SIGNOFF_LOG = $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
@@ -118,7 +108,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory route gds views route-picture handoff eco-layout || \
+	@$(MAKE) --no-print-directory route gds views route-picture handoff || \
 	  { echo; echo "signoff failed: the layout, its views or the package did not build, and nothing was checked"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT)
 	@{ signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) 2>&1; \

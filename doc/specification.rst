@@ -1207,11 +1207,11 @@ above). Release 1.1 was already with the chip, so the change is made as an ECO
 on its routed layout, which keeps the outline, the pins and their order, every
 placed cell and so the LEF abstract.
 
-``rtl/`` and ``flow/`` stay as release 1.1 has them, so ``make route`` still
-builds release 1.1's layout in ``build/wme``. The RTL change is the patch
-``eco/wme_regs.patch``, which ``make eco-rtl`` applies to a copy in
-``build/wme_eco/rtl``, and ``make eco-synth`` synthesizes that copy as release
-1.1's RTL was synthesized. ``make eco-layout`` then runs ``eco/patch.tcl`` on
+At release 1.2, ``rtl/`` and ``flow/`` stayed as release 1.1 had them, so
+``make route`` built release 1.1's layout in ``build/wme``. The RTL change is the patch
+``eco/wme_regs.patch``, which ``make eco-rtl`` applied to a copy in
+``build/wme_eco/rtl``, and ``make eco-synth`` synthesized that copy as release
+1.1's RTL was synthesized. ``make eco-layout`` then ran ``eco/patch.tcl`` on
 release 1.1's final database and the flow's own stages from ``eco`` on, in
 ``build/wme_eco``, to GDS and the hand-off views. The patch script finds every
 object by register name or by connection, checks the logic that it expects
@@ -1219,6 +1219,11 @@ there and stops otherwise, takes out the fill, places each new cell on free
 sites next to its loads while every other cell is locked, and routes only the
 nets whose pins changed. The ``eco`` stage then repairs hold and setup on the
 extracted layout as it did for release 1.1, and the final stage fills again.
+
+After release 1.2 the change went into ``rtl/wme_regs.sv`` as it stood in the
+patch, and ``eco/``, the ECO's sign-off configuration and its make targets left
+the main line, so the next layout has the change from synthesis. Release 1.2
+is still built from its tag.
 
 The edit
 --------

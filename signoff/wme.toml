@@ -1,6 +1,3 @@
-# Release 1.1's configuration, on the layout that make route builds in build/wme. What ships since
-# release 1.2 is the ECO'd layout, which signoff/wme_eco.toml signs off; the views committed in
-# handoff/ are its own, so the rebuilt check here passes only at the tag release-1.1.
 include = "signoff/wme.limits.toml"
 design = "design.json"
 
@@ -17,11 +14,11 @@ sdc = ["constraints/wme_func.sdc"]
 name = "shift"
 sdc = ["constraints/wme_shift.sdc"]
 
-# Release 1.1 takes the power on the reference workload to 10% below release 1.0's 107.4 mW
-# (run release-1.0), at the same mode, corner and period.
+# Release 1.3 gates the stream stages on their valid data and takes the power on the reference
+# workload to 7.5% below release 1.2's 92.9 mW (run release-1.2), at the same mode, corner and period.
 [[goal]]
 figure = "power_mw"
-max = 96.6
+max = 86.0
 
 [[macro]]
 name = "fakeram_256x64"
@@ -97,9 +94,10 @@ built = "build/wme/handoff/*.lib"
 committed = "handoff/*_pin_order.txt"
 built = "build/wme/handoff/*_pin_order.txt"
 
-# Each of the project's own checks is seen to fail on a planted fault below. The hold-buffer report
-# and the bad inputs of the floorplan, gating, stall, abstract and model checks also run in
-# make signoff (the -bad targets), and the floorplan and gating ones in CI.
+# Each of the project's own checks is seen to fail on a planted fault below, on the ECO build
+# (make CHECK runs CHECK there, with the patched RTL). The hold-buffer report and the bad inputs
+# of the floorplan, gating, stall, abstract and model checks also run in make signoff (the -bad
+# targets).
 [[fault]]
 name = "upside_down_bank"
 build = "sh tests/faults/upside_down_bank.sh"
@@ -142,10 +140,11 @@ command = "make scan-shift"
 says = "chain 5: netlist has"
 needs = ["build/wme/final/wme.def", "build/wme/scan_stitch/chains.txt"]
 
-# The four-state reset check still fails on the netlist for rst_n alone after power-up (a listed
-# miss), so the fault is judged on the RTL orders, where a clean copy passes.
+# The fault goes into rtl/, and make rtl copies and patches it again; the netlists are the ECO
+# build's, which the fault does not touch.
 [[fault]]
 name = "unreset_register"
 build = "patch -p1 -i tests/faults/unreset_register.patch"
-command = "make reset-x RESET_X_NETLIST="
+command = "make reset-x"
 says = "enc_valid failed"
+needs = ["build/wme/synth/wme.v", "build/wme/handoff/wme.v"]

@@ -30,11 +30,13 @@ change is the patch `eco/wme_regs.patch` on a copy of the RTL, and
 `eco/patch.tcl` edits release 1.1's final database (11 cells, found by name and
 connection) before the flow's own repair, fill, GDS and view stages run on it.
 The outline, pins, pin order and LEF abstract are release 1.1's, no placed cell
-moved, and the timing models were written again. `rtl/` and `flow/` stay as
-release 1.1 has them, so `make route` still builds release 1.1's layout in
-`build/wme`, and `make eco-layout` builds the ECO'd one in `build/wme_eco`,
-which is what ships. Its sign-off configuration is `signoff/wme_eco.toml`
-(run records eco-power-up and release-1.2).
+moved, and the timing models were written again. Its sign-off configuration was
+`signoff/wme_eco.toml` (run records eco-power-up and release-1.2). Since
+release 1.2 the change stands in `rtl/wme_regs.sv` itself, and the patch, the
+ECO script and their targets have left the main line. Release 1.2 is built
+from its tag: in a clean clone of tag release-1.2 with `build/` linked to an
+empty cache folder, `make signoff THREADS=4` builds release 1.1's layout, the
+ECO on it and its package in `build/wme_eco`.
 
 **Release 1.1 is commit 250d095** (tag release-1.1, run record release-1.1).
 It clocks each SRAM only in the cycles that read or write it, which took the
@@ -182,26 +184,22 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks on the RTL that ships (release 1.1's with the ECO's patch), the reset
-and power-up checks on that RTL, release 1.1's flow through global and
-detailed placement with its own checks (constraints
+checks on the RTL, the reset and power-up checks on the RTL (each also on its
+bad input), the flow through global and detailed placement with its own checks (constraints
 read without a warning, no unconstrained endpoint, power grid connected),
 equivalence of the placed netlist with the RTL, the sign-off command's early
 check on the placed layout, and the floorplan and clock gating checks, each
 also seen to fail on a bad layout. It takes about 25 minutes on 4 threads.
 
-`make route gds views` builds release 1.1's routed layout, its GDS and the
-hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, constraints) in
-`build/wme`, and `make eco-layout` builds the ECO of release 1.2 on it, with
-the same views, in `build/wme_eco`. `make signoff` builds both and the
-hand-off packages, runs the whole sign-off command on the ECO'd layout with
-`signoff/wme_eco.toml` (on `SIGNOFF_CORES` cores, `THREADS` by default, and
-with `SIGNOFF_FLAGS`, for example `--release`), and then the project's own
-checks on that layout and the patched RTL (`reset-x`, `power-up`,
-`scan-shift`, `check-targets`, `check-gating`, `check-stall`,
+`make route gds views` builds the routed layout, its GDS and the hand-off
+views (LEF, Liberty at SS and FF, netlist, SPEF, constraints) in `build/wme`.
+`make signoff` builds them and the hand-off package, runs the whole sign-off
+command on the layout with `signoff/wme.toml` (on `SIGNOFF_CORES` cores,
+`THREADS` by default, and with `SIGNOFF_FLAGS`, for example `--release`), and
+then the project's own checks on that layout and the RTL (`reset-x`,
+`power-up`, `scan-shift`, `check-targets`, `check-gating`, `check-stall`,
 `report-hold-buffers`, `check-abstract`, `check-timing-model`, `power-table`,
-each also on a bad input where it can fail). `make eco-CHECK` runs one of them
-there, for example `make eco-power-up`.
+each also on a bad input where it can fail).
 Every own check runs even after another has failed, and `make own-checks` runs
 them alone on an existing build. The output ends with a summary of the sign-off
 command's verdict line, one line for each own check (`pass`, `FAIL`, or `open`
@@ -212,7 +210,6 @@ every own check passed or is open. Any other verdict, a missing verdict or a
 `build/`, which should be a link to a cache folder.
 
 `make handoff` gathers the package for chip integration in `build/wme/handoff/`
-(and `make eco-layout` in `build/wme_eco/handoff/`, the one that ships)
 (GDS, LEF, netlist, Liberty and SPEF at SS and FF, constraints, the
 re-encoder pin table and a manifest); `doc/integration.rst` describes it. The
 LEF, both Liberty models and the pin table are committed in `handoff/`, and
@@ -223,7 +220,7 @@ SPEF (setup at SS, hold at FF, clock insertion). The sign-off configuration
 plants seven faults in copies of the project (`tests/faults/`), one for each
 of the floorplan, clock gating, abstract, timing model, stall, scan shift and
 reset checks, and each must be caught. The reset fault is judged on the RTL
-alone, since the netlist already fails one order (the listed miss above).
+and on both netlists.
 
 The project needs the sign-off command `signoff` and the tools named in
 `tools/README.rst`.
