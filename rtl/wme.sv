@@ -638,6 +638,7 @@ module wme
     .clk(clk),
     .rst(rst),
     .run(run_sw),
+    .scan_en(scan_en),
     .reset_n_async(axw_reset_n),
     .diff_base(diff_base),
     .session_stride(session_stride),

@@ -5,7 +5,9 @@
 // edge-clamped region leaves the resident columns m-3..m+3 and rows r-1..r+1
 // is a miss: its region's tile rows are read into the spare words, one region
 // at a time, and the block goes to the window flagged. The unit runs on the
-// free clock, so refill and miss reads go on while the pipeline is stalled.
+// free clock rather than the stall gate, with its queues and working registers
+// behind gates of their own, so refill and miss reads go on while the pipeline
+// is stalled.
 module wme_fetch
   import wme_pkg::*;
 (
@@ -69,6 +71,7 @@ module wme_fetch
   endfunction
 
   // descriptor intake, four steps a block
+  logic intake_clock;
   logic intake_valid;
   logic [1:0] intake_step;
   block_t intake_block;
@@ -93,13 +96,32 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!intake_valid) begin
-      intake_block <= inter_block;
-    end
+  // The block loads only at the edge at which intake_valid rises, and not on every idle cycle,
+  // since nothing reads it while the intake is idle.
+  wme_clock_gate u_intake_gate (
+    .clk(clk),
+    .enable(run & (inter_valid & ~intake_valid)),
+    .test_enable(scan_en),
+    .gclk(intake_clock)
+  );
+
+  always_ff @(posedge intake_clock) begin
+    intake_block <= inter_block;
   end
 
   assign intake_push = intake_valid & (intake_step == 2'd3) & ~queue_full;
+
+  // step clocks
+  logic [2:0] step_clock;
+
+  for (genvar step = 0; step < 3; step++) begin : g_step
+    wme_clock_gate u_step_gate (
+      .clk(clk),
+      .enable(intake_valid & (intake_step == 2'(step))),
+      .test_enable(scan_en),
+      .gclk(step_clock[step])
+    );
+  end
 
   // step 0: origin, picture size, linear macroblock index
   logic signed [13:0] motion_x;
@@ -126,18 +148,16 @@ module wme_fetch
   assign block_y = {4'b0000, intake_block.mb_y, intake_block.blk[1], 3'b000};
   assign columns_right = intake_block.picture.width_mbs - 8'd1 - 8'(intake_block.mb_x);
 
-  always_ff @(posedge clk) begin
-    if (intake_valid && intake_step == 2'd0) begin
-      origin_x <= block_x + coordinate_t'(full_step_x);
-      origin_y <= block_y + coordinate_t'(full_step_y);
-      fraction_x <= motion_x[1:0];
-      fraction_y <= motion_y[1:0];
-      width_last <= {intake_block.picture.width_mbs - 8'd1, 4'hf};
-      height_last <= {1'b0, intake_block.picture.height_mbs - 7'd1, 4'hf};
-      block_linear <= 13'(intake_block.mb_y) * 13'(intake_block.picture.width_mbs)
-                    + 13'(intake_block.mb_x);
-      block_lead <= (columns_right > 8'd3) ? 2'd3 : columns_right[1:0];
-    end
+  always_ff @(posedge step_clock[0]) begin
+    origin_x <= block_x + coordinate_t'(full_step_x);
+    origin_y <= block_y + coordinate_t'(full_step_y);
+    fraction_x <= motion_x[1:0];
+    fraction_y <= motion_y[1:0];
+    width_last <= {intake_block.picture.width_mbs - 8'd1, 4'hf};
+    height_last <= {1'b0, intake_block.picture.height_mbs - 7'd1, 4'hf};
+    block_linear <= 13'(intake_block.mb_y) * 13'(intake_block.picture.width_mbs)
+                  + 13'(intake_block.mb_x);
+    block_lead <= (columns_right > 8'd3) ? 2'd3 : columns_right[1:0];
   end
 
   // step 1: needed span, 13 pixels with a fraction, else 8
@@ -147,14 +167,12 @@ module wme_fetch
   coordinate_t span_bottom;
   logic [12:0] block_need;
 
-  always_ff @(posedge clk) begin
-    if (intake_valid && intake_step == 2'd1) begin
-      span_left <= origin_x - ((fraction_x != 2'd0) ? 15'sd2 : 15'sd0);
-      span_right <= origin_x + ((fraction_x != 2'd0) ? 15'sd10 : 15'sd7);
-      span_top <= origin_y - ((fraction_y != 2'd0) ? 15'sd2 : 15'sd0);
-      span_bottom <= origin_y + ((fraction_y != 2'd0) ? 15'sd10 : 15'sd7);
-      block_need <= block_linear + 13'(block_lead);
-    end
+  always_ff @(posedge step_clock[1]) begin
+    span_left <= origin_x - ((fraction_x != 2'd0) ? 15'sd2 : 15'sd0);
+    span_right <= origin_x + ((fraction_x != 2'd0) ? 15'sd10 : 15'sd7);
+    span_top <= origin_y - ((fraction_y != 2'd0) ? 15'sd2 : 15'sd0);
+    span_bottom <= origin_y + ((fraction_y != 2'd0) ? 15'sd10 : 15'sd7);
+    block_need <= block_linear + 13'(block_lead);
   end
 
   // step 2: edge clamps
@@ -163,13 +181,11 @@ module wme_fetch
   logic [11:0] clamped_top;
   logic [11:0] clamped_bottom;
 
-  always_ff @(posedge clk) begin
-    if (intake_valid && intake_step == 2'd2) begin
-      clamped_left <= clamp_coordinate(span_left, width_last);
-      clamped_right <= clamp_coordinate(span_right, width_last);
-      clamped_top <= clamp_coordinate(span_top, height_last);
-      clamped_bottom <= clamp_coordinate(span_bottom, height_last);
-    end
+  always_ff @(posedge step_clock[2]) begin
+    clamped_left <= clamp_coordinate(span_left, width_last);
+    clamped_right <= clamp_coordinate(span_right, width_last);
+    clamped_top <= clamp_coordinate(span_top, height_last);
+    clamped_bottom <= clamp_coordinate(span_bottom, height_last);
   end
 
   // step 3: resident test
@@ -225,20 +241,47 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (intake_push) begin
-      queue_block[queue_write[1:0]] <= intake_block;
-      queue_miss[queue_write[1:0]] <= block_miss;
-      queue_linear[queue_write[1:0]] <= block_linear;
-      queue_need[queue_write[1:0]] <= block_need;
-      queue_column[queue_write[1:0]] <= clamped_left[10:4];
-      queue_two_columns[queue_write[1:0]] <= (clamped_left[10:4] != clamped_right[10:4]);
-      queue_top[queue_write[1:0]] <= clamped_top[10:0];
-      queue_bottom[queue_write[1:0]] <= clamped_bottom[10:0];
+  for (genvar entry = 0; entry < QUEUE_SLOTS; entry++) begin : g_queue
+    logic entry_clock;
+    block_t entry_block;
+    logic entry_miss;
+    logic [12:0] entry_linear;
+    logic [12:0] entry_need;
+    logic [6:0] entry_column;
+    logic entry_two_columns;
+    logic [10:0] entry_top;
+    logic [10:0] entry_bottom;
+
+    wme_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(intake_push & (queue_write[1:0] == 2'(entry))),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_block <= intake_block;
+      entry_miss <= block_miss;
+      entry_linear <= block_linear;
+      entry_need <= block_need;
+      entry_column <= clamped_left[10:4];
+      entry_two_columns <= (clamped_left[10:4] != clamped_right[10:4]);
+      entry_top <= clamped_top[10:0];
+      entry_bottom <= clamped_bottom[10:0];
     end
+
+    assign queue_block[entry] = entry_block;
+    assign queue_miss[entry] = entry_miss;
+    assign queue_linear[entry] = entry_linear;
+    assign queue_need[entry] = entry_need;
+    assign queue_column[entry] = entry_column;
+    assign queue_two_columns[entry] = entry_two_columns;
+    assign queue_top[entry] = entry_top;
+    assign queue_bottom[entry] = entry_bottom;
   end
 
   // picture state
+  logic picture_clock;
   logic picture_active;
   logic base_busy;
   logic [2:0] base_step;
@@ -260,6 +303,7 @@ module wme_fetch
   logic axi_idle;
 
   // blocks handed to the window whose reads are not finished
+  logic flight_clock;
   logic [12:0] flight_linear [FLIGHT_SLOTS];
   logic flight_miss [FLIGHT_SLOTS];
   logic [2:0] flight_write;
@@ -308,11 +352,16 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_pass) begin
-      flight_linear[flight_write[1:0]] <= queue_linear[head];
-      flight_miss[flight_write[1:0]] <= queue_miss[head];
-    end
+  wme_clock_gate u_flight_gate (
+    .clk(clk),
+    .enable(block_pass),
+    .test_enable(scan_en),
+    .gclk(flight_clock)
+  );
+
+  always_ff @(posedge flight_clock) begin
+    flight_linear[flight_write[1:0]] <= queue_linear[head];
+    flight_miss[flight_write[1:0]] <= queue_miss[head];
   end
 
   always_ff @(posedge clk) begin
@@ -369,7 +418,15 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // one gate for the picture registers, on the union of their loads
+  wme_clock_gate u_picture_gate (
+    .clk(clk),
+    .enable(picture_start | base_busy),
+    .test_enable(scan_en),
+    .gclk(picture_clock)
+  );
+
+  always_ff @(posedge picture_clock) begin
     if (picture_start) begin
       current_seq <= queue_block[head].picture_seq;
       picture_width <= queue_block[head].picture.width_mbs;
@@ -377,7 +434,7 @@ module wme_fetch
       picture_session <= queue_block[head].picture.session;
       picture_base <= diff_base + (queue_block[head].picture.parity ? frame_size : 32'd0);
       stride_step <= session_stride;
-    end else if (base_busy) begin
+    end else begin
       picture_base <= base_next;
       picture_session <= picture_session >> 1;
       stride_step <= stride_step << 1;
@@ -387,6 +444,7 @@ module wme_fetch
   assign row_bytes = {picture_width, 8'h00};
 
   // refill issue, one burst a tile
+  logic issue_clock;
   logic [6:0] refill_row;
   logic [6:0] refill_column;
   logic [12:0] refill_linear;
@@ -397,6 +455,7 @@ module wme_fetch
   logic [1:0] tile_last;
   logic refill_request;
   logic refill_load;
+  logic miss_load;
   logic [31:0] refill_burst_address;
 
   assign tile_first = (refill_row == 7'd0) ? 2'd1 : 2'd0;
@@ -412,7 +471,15 @@ module wme_fetch
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // one gate for the refill position and the burst tags, on the union of their loads
+  wme_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(refill_load | miss_load | base_busy),
+    .test_enable(scan_en),
+    .gclk(issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
     if (base_busy && base_step == 3'd4) begin
       refill_row <= '0;
       refill_column <= '0;
@@ -447,6 +514,7 @@ module wme_fetch
     MISS_BURSTS
   } miss_state_t;
 
+  logic miss_clock;
   miss_state_t miss_state;
   logic [1:0] launch;
   logic launch_ready;
@@ -461,7 +529,6 @@ module wme_fetch
   logic miss_second_row;
   logic miss_two_rows;
   logic miss_last_burst;
-  logic miss_load;
   logic [31:0] miss_burst_address;
   logic [7:0] miss_burst_length;
   logic [3:0] miss_burst_row;
@@ -509,15 +576,21 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // one gate for the miss sequencer's registers, on the union of their loads
+  wme_clock_gate u_miss_gate (
+    .clk(clk),
+    .enable(miss_launch | (miss_state != MISS_IDLE)),
+    .test_enable(scan_en),
+    .gclk(miss_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
     case (miss_state)
       MISS_IDLE: begin
-        if (miss_launch) begin
-          miss_column <= queue_column[launch];
-          miss_two_columns <= queue_two_columns[launch];
-          miss_top <= queue_top[launch];
-          miss_bottom <= queue_bottom[launch];
-        end
+        miss_column <= queue_column[launch];
+        miss_two_columns <= queue_two_columns[launch];
+        miss_top <= queue_top[launch];
+        miss_bottom <= queue_bottom[launch];
       end
       MISS_INDEX: begin
         miss_linear <= 13'(miss_top[10:4]) * 13'(picture_width) + 13'(miss_column);
@@ -600,7 +673,7 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clock) begin
     if (miss_load) begin
       tag_is_miss[tag_write[3:0]] <= 1'b1;
       tag_slot[tag_write[3:0]] <= {3'b000, miss_second_column};
@@ -712,14 +785,34 @@ module wme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      queue_beat_data[beat_write[1:0]] <= beat_error ? 128'd0 : beat_data;
-      queue_beat_bank[beat_write[1:0]] <= beat_bank;
-      queue_beat_address[beat_write[1:0]] <= beat_address;
-      queue_beat_column_end[beat_write[1:0]] <= beat_last & tag_column_end[tag_head];
-      queue_beat_miss_end[beat_write[1:0]] <= beat_last & tag_miss_end[tag_head];
+  for (genvar entry = 0; entry < BEAT_SLOTS; entry++) begin : g_beat
+    logic beat_clock;
+    logic [127:0] entry_data;
+    logic [1:0] entry_bank;
+    logic [7:0] entry_address;
+    logic entry_column_end;
+    logic entry_miss_end;
+
+    wme_clock_gate u_beat_gate (
+      .clk(clk),
+      .enable(beat_valid & (beat_write[1:0] == 2'(entry))),
+      .test_enable(scan_en),
+      .gclk(beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      entry_data <= beat_error ? 128'd0 : beat_data;
+      entry_bank <= beat_bank;
+      entry_address <= beat_address;
+      entry_column_end <= beat_last & tag_column_end[tag_head];
+      entry_miss_end <= beat_last & tag_miss_end[tag_head];
     end
+
+    assign queue_beat_data[entry] = entry_data;
+    assign queue_beat_bank[entry] = entry_bank;
+    assign queue_beat_address[entry] = entry_address;
+    assign queue_beat_column_end[entry] = entry_column_end;
+    assign queue_beat_miss_end[entry] = entry_miss_end;
   end
 
   // landing counts

@@ -102,6 +102,8 @@ module wme_ingress
   end
 
   // port register
+  // These take the parser pins, so they stay on the run gate and keep the clock arrival of the
+  // other port registers.
   logic port_valid;
   logic port_header;
   logic port_commit;
@@ -172,7 +174,19 @@ module wme_ingress
   assign push_start = port_push & port_start;
   assign push_level = port_push & !port_header;
 
-  always_ff @(posedge gclk) begin
+  // picture, block position and descriptors
+  // The block gate opens for every header and block start, so the picture and the descriptors keep
+  // their own conditions.
+  logic block_clock;
+
+  wme_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(run & (push_header | push_start | rst)),
+    .test_enable(scan_en),
+    .gclk(block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
     if (rst) begin
       picture_seq <= 4'hf;
       first_pending <= 1'b0;
@@ -186,7 +200,7 @@ module wme_ingress
       mb_x <= '0;
       mb_y <= '0;
       blk <= '0;
-    end else if (push_start) begin
+    end else begin
       first_pending <= 1'b0;
       next_seq <= next_seq + 4'd1;
       blk <= blk + 2'd1;
@@ -201,7 +215,7 @@ module wme_ingress
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge block_clock) begin
     if (push_header) begin
       picture <= port_level[$bits(picture_t)-1:0];
     end
@@ -282,17 +296,32 @@ module wme_ingress
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (level_pop | !level_out_valid) begin
-      if (level_skid_valid) begin
-        level_out <= level_skid;
-      end else if (port_push) begin
-        level_out <= pushed;
-      end
-    end
-    if (port_push & ((level_out_valid & !level_pop) | level_skid_valid)) begin
-      level_skid <= pushed;
-    end
+  // output register and skid data
+  // A push always finds the skid empty, so the skid takes a push exactly when the output register
+  // is full and the JND does not take it.
+  logic level_clock;
+  logic skid_clock;
+
+  wme_clock_gate u_level_gate (
+    .clk(clk),
+    .enable(run & ((level_skid_valid | port_push) & (!level_out_valid | level_ready))),
+    .test_enable(scan_en),
+    .gclk(level_clock)
+  );
+
+  wme_clock_gate u_level_skid_gate (
+    .clk(clk),
+    .enable(run & (port_push & level_out_valid & !level_ready)),
+    .test_enable(scan_en),
+    .gclk(skid_clock)
+  );
+
+  always_ff @(posedge level_clock) begin
+    level_out <= level_skid_valid ? level_skid : pushed;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    level_skid <= pushed;
   end
 
   assign level_valid = level_out_valid;
@@ -319,7 +348,7 @@ module wme_ingress
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge block_clock) begin
     if (push_start & !port_side.intra) begin
       inter_block <= started;
     end

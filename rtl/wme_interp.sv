@@ -111,10 +111,22 @@ module wme_interp
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (accept && !in_block) begin
-      blocks[block_write] <= window_block;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_block
+    logic block_clock;
+    block_t entry_block;
+
+    wme_clock_gate u_block_gate (
+      .clk(clk),
+      .enable(run & (accept & ~in_block & (block_write == 1'(entry)))),
+      .test_enable(scan_en),
+      .gclk(block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      entry_block <= window_block;
     end
+
+    assign blocks[entry] = entry_block;
   end
 
   always_ff @(posedge gclk) begin
@@ -139,6 +151,7 @@ module wme_interp
   assign input_row = (y_fraction == 2'd0) ? 3'(window_row - 4'd2) : 3'(window_row - 4'd5);
 
   // stage 1: pair sums of the horizontal taps
+  logic stage1_clock;
   logic stage1_valid;
   logic stage1_trigger;
   logic [2:0] stage1_row;
@@ -148,6 +161,15 @@ module wme_interp
   pair_t [7:0] stage1_middle;
   pair_t [7:0] stage1_inner;
 
+  // Stages 1 and 2 share a gate, which keeps the copy of stage 1 into the history within one
+  // gate. The enable is the union of their loads, so the loads stay below.
+  wme_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(run & (advance & (window_valid | stage1_valid))),
+    .test_enable(scan_en),
+    .gclk(stage1_clock)
+  );
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
@@ -156,7 +178,7 @@ module wme_interp
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage1_clock) begin
     if (accept) begin
       stage1_trigger <= input_trigger;
       stage1_row <= input_row;
@@ -186,7 +208,7 @@ module wme_interp
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage1_clock) begin
     if (advance && stage1_valid) begin
       stage2_row <= stage1_row;
       stage2_fraction <= stage1_fraction;
@@ -202,6 +224,7 @@ module wme_interp
   end
 
   // stage 3: pair sums of the vertical taps, picks of the full-pel rows
+  logic stage3_clock;
   logic stage3_valid;
   logic [2:0] stage3_row;
   logic [3:0] stage3_fraction;
@@ -221,6 +244,13 @@ module wme_interp
   // without a vertical fraction the newest row is the output row
   assign current_only = (stage2_fraction[1:0] == 2'd0);
 
+  wme_clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(run & (advance & stage2_valid)),
+    .test_enable(scan_en),
+    .gclk(stage3_clock)
+  );
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       stage3_valid <= 1'b0;
@@ -229,30 +259,29 @@ module wme_interp
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (advance && stage2_valid) begin
-      stage3_row <= stage2_row;
-      stage3_fraction <= stage2_fraction;
-      for (int column = 0; column < 9; column++) begin
-        stage3_outer[column] <= 9'(history[0].pixels[column]) + 9'(history[5].pixels[column]);
-        stage3_middle[column] <= 9'(history[1].pixels[column]) + 9'(history[4].pixels[column]);
-        stage3_inner[column] <= 9'(history[2].pixels[column]) + 9'(history[3].pixels[column]);
-      end
-      for (int column = 0; column < 8; column++) begin
-        stage3_wide_outer[column] <= 15'(history[0].taps[column]) + 15'(history[5].taps[column]);
-        stage3_wide_middle[column] <= 15'(history[1].taps[column]) + 15'(history[4].taps[column]);
-        stage3_wide_inner[column] <= 15'(history[2].taps[column]) + 15'(history[3].taps[column]);
-        stage3_full[column] <= current_only ? history[5].pixels[column] : history[2].pixels[column];
-        stage3_right[column] <= current_only ? history[5].pixels[column + 1]
-                                             : history[2].pixels[column + 1];
-        stage3_below[column] <= history[3].pixels[column];
-        stage3_across[column] <= current_only ? history[5].taps[column] : history[2].taps[column];
-        stage3_across_below[column] <= history[3].taps[column];
-      end
+  always_ff @(posedge stage3_clock) begin
+    stage3_row <= stage2_row;
+    stage3_fraction <= stage2_fraction;
+    for (int column = 0; column < 9; column++) begin
+      stage3_outer[column] <= 9'(history[0].pixels[column]) + 9'(history[5].pixels[column]);
+      stage3_middle[column] <= 9'(history[1].pixels[column]) + 9'(history[4].pixels[column]);
+      stage3_inner[column] <= 9'(history[2].pixels[column]) + 9'(history[3].pixels[column]);
+    end
+    for (int column = 0; column < 8; column++) begin
+      stage3_wide_outer[column] <= 15'(history[0].taps[column]) + 15'(history[5].taps[column]);
+      stage3_wide_middle[column] <= 15'(history[1].taps[column]) + 15'(history[4].taps[column]);
+      stage3_wide_inner[column] <= 15'(history[2].taps[column]) + 15'(history[3].taps[column]);
+      stage3_full[column] <= current_only ? history[5].pixels[column] : history[2].pixels[column];
+      stage3_right[column] <= current_only ? history[5].pixels[column + 1]
+                                           : history[2].pixels[column + 1];
+      stage3_below[column] <= history[3].pixels[column];
+      stage3_across[column] <= current_only ? history[5].taps[column] : history[2].taps[column];
+      stage3_across_below[column] <= history[3].taps[column];
     end
   end
 
   // stage 4: vertical six-tap sums, the centre sum in two parts, rounding of the horizontal half-pels
+  logic stage4_clock;
   logic stage4_valid;
   logic [2:0] stage4_row;
   logic [3:0] stage4_fraction;
@@ -265,6 +294,13 @@ module wme_interp
   diff_t [7:0] stage4_across;
   diff_t [7:0] stage4_across_below;
 
+  wme_clock_gate u_stage4_gate (
+    .clk(clk),
+    .enable(run & (advance & stage3_valid)),
+    .test_enable(scan_en),
+    .gclk(stage4_clock)
+  );
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       stage4_valid <= 1'b0;
@@ -273,34 +309,40 @@ module wme_interp
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (advance && stage3_valid) begin
-      stage4_row <= stage3_row;
-      stage4_fraction <= stage3_fraction;
-      for (int column = 0; column < 9; column++) begin
-        stage4_vertical[column] <= combine_pairs(stage3_outer[column], stage3_middle[column],
-                                                 stage3_inner[column]);
-      end
-      for (int column = 0; column < 8; column++) begin
-        stage4_centre_low[column] <= 20'(stage3_wide_outer[column]) - 20'(stage3_wide_middle[column]);
-        stage4_centre_high[column] <= (20'(stage3_wide_inner[column]) <<< 4) + (20'(stage3_wide_inner[column]) <<< 2)
-                                    - (20'(stage3_wide_middle[column]) <<< 2);
-        stage4_across[column] <= round_half(stage3_across[column]);
-        stage4_across_below[column] <= round_half(stage3_across_below[column]);
-      end
-      stage4_full <= stage3_full;
-      stage4_right <= stage3_right;
-      stage4_below <= stage3_below;
+  always_ff @(posedge stage4_clock) begin
+    stage4_row <= stage3_row;
+    stage4_fraction <= stage3_fraction;
+    for (int column = 0; column < 9; column++) begin
+      stage4_vertical[column] <= combine_pairs(stage3_outer[column], stage3_middle[column],
+                                               stage3_inner[column]);
     end
+    for (int column = 0; column < 8; column++) begin
+      stage4_centre_low[column] <= 20'(stage3_wide_outer[column]) - 20'(stage3_wide_middle[column]);
+      stage4_centre_high[column] <= (20'(stage3_wide_inner[column]) <<< 4) + (20'(stage3_wide_inner[column]) <<< 2)
+                                  - (20'(stage3_wide_middle[column]) <<< 2);
+      stage4_across[column] <= round_half(stage3_across[column]);
+      stage4_across_below[column] <= round_half(stage3_across_below[column]);
+    end
+    stage4_full <= stage3_full;
+    stage4_right <= stage3_right;
+    stage4_below <= stage3_below;
   end
 
   // stage 5: rounding of the vertical and centre half-pels, operand choice
+  logic stage5_clock;
   logic stage5_valid;
   logic [2:0] stage5_row;
   diff_t [7:0] stage5_first;
   diff_t [7:0] stage5_second;
   diff_t [8:0] vertical_half;
   diff_t [7:0] centre_half;
+
+  wme_clock_gate u_stage5_gate (
+    .clk(clk),
+    .enable(run & (advance & stage4_valid)),
+    .test_enable(scan_en),
+    .gclk(stage5_clock)
+  );
 
   always_comb begin
     for (int column = 0; column < 9; column++) begin
@@ -320,81 +362,80 @@ module wme_interp
   end
 
   // a full or half-pel sample is averaged with itself
-  always_ff @(posedge gclk) begin
-    if (advance && stage4_valid) begin
-      stage5_row <= stage4_row;
-      for (int column = 0; column < 8; column++) begin
-        case (stage4_fraction)
-          4'b00_00: begin
-            stage5_first[column] <= stage4_full[column];
-            stage5_second[column] <= stage4_full[column];
-          end
-          4'b00_01: begin
-            stage5_first[column] <= stage4_full[column];
-            stage5_second[column] <= vertical_half[column];
-          end
-          4'b00_10: begin
-            stage5_first[column] <= vertical_half[column];
-            stage5_second[column] <= vertical_half[column];
-          end
-          4'b00_11: begin
-            stage5_first[column] <= stage4_below[column];
-            stage5_second[column] <= vertical_half[column];
-          end
-          4'b01_00: begin
-            stage5_first[column] <= stage4_full[column];
-            stage5_second[column] <= stage4_across[column];
-          end
-          4'b01_01: begin
-            stage5_first[column] <= stage4_across[column];
-            stage5_second[column] <= vertical_half[column];
-          end
-          4'b01_10: begin
-            stage5_first[column] <= vertical_half[column];
-            stage5_second[column] <= centre_half[column];
-          end
-          4'b01_11: begin
-            stage5_first[column] <= vertical_half[column];
-            stage5_second[column] <= stage4_across_below[column];
-          end
-          4'b10_00: begin
-            stage5_first[column] <= stage4_across[column];
-            stage5_second[column] <= stage4_across[column];
-          end
-          4'b10_01: begin
-            stage5_first[column] <= stage4_across[column];
-            stage5_second[column] <= centre_half[column];
-          end
-          4'b10_10: begin
-            stage5_first[column] <= centre_half[column];
-            stage5_second[column] <= centre_half[column];
-          end
-          4'b10_11: begin
-            stage5_first[column] <= centre_half[column];
-            stage5_second[column] <= stage4_across_below[column];
-          end
-          4'b11_00: begin
-            stage5_first[column] <= stage4_right[column];
-            stage5_second[column] <= stage4_across[column];
-          end
-          4'b11_01: begin
-            stage5_first[column] <= stage4_across[column];
-            stage5_second[column] <= vertical_half[column + 1];
-          end
-          4'b11_10: begin
-            stage5_first[column] <= centre_half[column];
-            stage5_second[column] <= vertical_half[column + 1];
-          end
-          default: begin
-            stage5_first[column] <= vertical_half[column + 1];
-            stage5_second[column] <= stage4_across_below[column];
-          end
-        endcase
-      end
+  always_ff @(posedge stage5_clock) begin
+    stage5_row <= stage4_row;
+    for (int column = 0; column < 8; column++) begin
+      case (stage4_fraction)
+        4'b00_00: begin
+          stage5_first[column] <= stage4_full[column];
+          stage5_second[column] <= stage4_full[column];
+        end
+        4'b00_01: begin
+          stage5_first[column] <= stage4_full[column];
+          stage5_second[column] <= vertical_half[column];
+        end
+        4'b00_10: begin
+          stage5_first[column] <= vertical_half[column];
+          stage5_second[column] <= vertical_half[column];
+        end
+        4'b00_11: begin
+          stage5_first[column] <= stage4_below[column];
+          stage5_second[column] <= vertical_half[column];
+        end
+        4'b01_00: begin
+          stage5_first[column] <= stage4_full[column];
+          stage5_second[column] <= stage4_across[column];
+        end
+        4'b01_01: begin
+          stage5_first[column] <= stage4_across[column];
+          stage5_second[column] <= vertical_half[column];
+        end
+        4'b01_10: begin
+          stage5_first[column] <= vertical_half[column];
+          stage5_second[column] <= centre_half[column];
+        end
+        4'b01_11: begin
+          stage5_first[column] <= vertical_half[column];
+          stage5_second[column] <= stage4_across_below[column];
+        end
+        4'b10_00: begin
+          stage5_first[column] <= stage4_across[column];
+          stage5_second[column] <= stage4_across[column];
+        end
+        4'b10_01: begin
+          stage5_first[column] <= stage4_across[column];
+          stage5_second[column] <= centre_half[column];
+        end
+        4'b10_10: begin
+          stage5_first[column] <= centre_half[column];
+          stage5_second[column] <= centre_half[column];
+        end
+        4'b10_11: begin
+          stage5_first[column] <= centre_half[column];
+          stage5_second[column] <= stage4_across_below[column];
+        end
+        4'b11_00: begin
+          stage5_first[column] <= stage4_right[column];
+          stage5_second[column] <= stage4_across[column];
+        end
+        4'b11_01: begin
+          stage5_first[column] <= stage4_across[column];
+          stage5_second[column] <= vertical_half[column + 1];
+        end
+        4'b11_10: begin
+          stage5_first[column] <= centre_half[column];
+          stage5_second[column] <= vertical_half[column + 1];
+        end
+        default: begin
+          stage5_first[column] <= vertical_half[column + 1];
+          stage5_second[column] <= stage4_across_below[column];
+        end
+      endcase
     end
   end
 
   // output register and skid register
+  logic output_clock;
   diff_row_t averaged;
   logic out_valid;
   logic [2:0] out_row;
@@ -414,6 +455,16 @@ module wme_interp
   assign out_taken = out_valid & pred_ready;
   assign output_done = out_taken & (out_row == 3'd7);
 
+  // The enable leaves out pred_ready, which comes through the forward transform, so the
+  // conditions on pred_ready stay below. The skid register shares the gate to keep its copy
+  // into the output register within one gate.
+  wme_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(run & (skid_valid | stage5_valid)),
+    .test_enable(scan_en),
+    .gclk(output_clock)
+  );
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -430,7 +481,7 @@ module wme_interp
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge output_clock) begin
     if (out_valid && !pred_ready) begin
       if (arriving) begin
         skid_row <= stage5_row;
@@ -439,7 +490,7 @@ module wme_interp
     end else if (skid_valid) begin
       out_row <= skid_row;
       out_pred <= skid_pred;
-    end else if (arriving) begin
+    end else begin
       out_row <= stage5_row;
       out_pred <= averaged;
     end

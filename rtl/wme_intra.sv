@@ -139,40 +139,99 @@ module wme_intra
   assign topline_write = edge_valid & edge_block.blk[1];
   assign topline_address = edge_access ? {edge_block.mb_x, edge_block.blk[0]} : fetch_address;
 
-  // edge store
-  always_ff @(posedge gclk) begin
-    if (edge_valid) begin
-      case (edge_block.blk)
-        2'd0: begin
-          right0 <= edge_right;
-          bottom0 <= edge_bottom;
-        end
-        2'd1: begin
-          right1 <= edge_right;
-          bottom1 <= edge_bottom;
-          corner2 <= right1[7];
-        end
-        2'd2: begin
-          right2 <= edge_right;
-        end
-        default: begin
-          right3 <= edge_right;
-        end
-      endcase
-    end
+  // edge store, one clock gate for each block of the macroblock
+  logic [3:0] edge_clock;
 
-    // block 3 will overwrite this word, which holds the next block 0's top-left sample
-    if (read_tag == READ_CORNER) begin
-      corner0 <= topline_data[63:56];
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_edge
+    wme_clock_gate u_edge_gate (
+      .clk(clk),
+      .enable(run & edge_valid & edge_block.blk == 2'(k)),
+      .test_enable(scan_en),
+      .gclk(edge_clock[k])
+    );
   end
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      last_seq <= 4'd15;
-    end else if (edge_valid) begin
-      last_seq <= edge_block.seq;
-    end
+  always_ff @(posedge edge_clock[0]) begin
+    right0 <= edge_right;
+    bottom0 <= edge_bottom;
+  end
+
+  always_ff @(posedge edge_clock[1]) begin
+    right1 <= edge_right;
+    bottom1 <= edge_bottom;
+    corner2 <= right1[7];
+  end
+
+  always_ff @(posedge edge_clock[2]) begin
+    right2 <= edge_right;
+  end
+
+  always_ff @(posedge edge_clock[3]) begin
+    right3 <= edge_right;
+  end
+
+  logic sequence_clock;
+
+  wme_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(run & (edge_valid | rst)),
+    .test_enable(scan_en),
+    .gclk(sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
+    last_seq <= rst ? 4'd15 : edge_block.seq;
+  end
+
+  // top words, one clock gate for each read
+  logic corner_clock;
+  logic top_clock;
+  logic top_right_clock;
+  logic top_left_clock;
+
+  wme_clock_gate u_corner_gate (
+    .clk(clk),
+    .enable(run & read_tag == READ_CORNER),
+    .test_enable(scan_en),
+    .gclk(corner_clock)
+  );
+
+  wme_clock_gate u_top_gate (
+    .clk(clk),
+    .enable(run & read_tag == READ_TOP),
+    .test_enable(scan_en),
+    .gclk(top_clock)
+  );
+
+  wme_clock_gate u_top_right_gate (
+    .clk(clk),
+    .enable(run & read_tag == READ_TOP_RIGHT),
+    .test_enable(scan_en),
+    .gclk(top_right_clock)
+  );
+
+  wme_clock_gate u_top_left_gate (
+    .clk(clk),
+    .enable(run & read_tag == READ_TOP_LEFT),
+    .test_enable(scan_en),
+    .gclk(top_left_clock)
+  );
+
+  // block 3 will overwrite this word, which holds the next block 0's top-left sample
+  always_ff @(posedge corner_clock) begin
+    corner0 <= topline_data[63:56];
+  end
+
+  always_ff @(posedge top_clock) begin
+    next_top <= topline_data;
+  end
+
+  always_ff @(posedge top_right_clock) begin
+    next_top_right <= topline_data;
+  end
+
+  always_ff @(posedge top_left_clock) begin
+    next_top_left <= topline_data[63:56];
   end
 
   // descriptor slot and prefetch
@@ -208,26 +267,31 @@ module wme_intra
     end
   end
 
+  logic descriptor_clock;
+
+  wme_clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(run & intra_valid & ~next_valid),
+    .test_enable(scan_en),
+    .gclk(descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    next_block <= intra_block;
+    previous_seq <= intra_block.seq - 4'd1;
+    case (intra_block.blk)
+      2'd0: fetch_count <= 2'd2;
+      2'd1: fetch_count <= 2'd3;
+      default: fetch_count <= 2'd0;
+    endcase
+  end
+
   always_ff @(posedge gclk) begin
     if (intra_valid & ~next_valid) begin
-      next_block <= intra_block;
-      previous_seq <= intra_block.seq - 4'd1;
       fetch_step <= 2'd0;
-      case (intra_block.blk)
-        2'd0: fetch_count <= 2'd2;
-        2'd1: fetch_count <= 2'd3;
-        default: fetch_count <= 2'd0;
-      endcase
     end else if (fetch_issue) begin
       fetch_step <= fetch_step + 2'd1;
     end
-
-    case (read_tag)
-      READ_TOP: next_top <= topline_data;
-      READ_TOP_RIGHT: next_top_right <= topline_data;
-      READ_TOP_LEFT: next_top_left <= topline_data[63:56];
-      default: ;
-    endcase
   end
 
   // neighbours of the waiting block, with the previous block's edges taken straight from the input
@@ -340,11 +404,18 @@ module wme_intra
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (start) begin
-      reference <= filtered;
-      reference_block <= next_block;
-    end
+  logic reference_clock;
+
+  wme_clock_gate u_reference_gate (
+    .clk(clk),
+    .enable(run & start),
+    .test_enable(scan_en),
+    .gclk(reference_clock)
+  );
+
+  always_ff @(posedge reference_clock) begin
+    reference <= filtered;
+    reference_block <= next_block;
   end
 
   // two- and three-tap averages along the reference samples
@@ -491,7 +562,18 @@ module wme_intra
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // The engine gate opens while a reference waits or the engine is busy, not on load | emit, because
+  // emit carries the fdct's ready. The registers behind it keep their own conditions.
+  logic engine_clock;
+
+  wme_clock_gate u_engine_gate (
+    .clk(clk),
+    .enable(run & (reference_valid | engine_busy | rst)),
+    .test_enable(scan_en),
+    .gclk(engine_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       engine_busy <= 1'b0;
       engine_row <= 3'd0;
@@ -504,7 +586,7 @@ module wme_intra
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge engine_clock) begin
     if (load) begin
       first_line <= first_load;
       second_line <= second_load;
@@ -550,7 +632,7 @@ module wme_intra
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge engine_clock) begin
     if (emit) begin
       pred <= row;
       pred_row <= engine_row;

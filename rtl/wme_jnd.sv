@@ -56,6 +56,8 @@ module wme_jnd
   logic input_advance;
   block_t held_block;
   logic compute_valid;
+  logic input_clock;
+  logic held_clock;
 
   assign beat = level_first ? 4'd0 : beat_count;
   assign input_advance = !(input_last | input_header) | !compute_valid;
@@ -88,30 +90,50 @@ module wme_jnd
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (level_take) begin
-      input_header <= level_header;
-      input_commit <= level_commit;
-      input_first <= level_first & !level_header;
-      input_last <= !level_header & (beat == 4'd15);
-      input_pair0 <= {1'b0, magnitude[0]} + {1'b0, magnitude[1]};
-      input_pair1 <= {1'b0, magnitude[2]} + {1'b0, magnitude[3]};
-    end
-    if (level_take & (level_header | beat == 4'd15)) begin
-      held_block <= level_block;
-    end
+  // beat registers, and the descriptor of the last beat or header
+  wme_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(run & level_take),
+    .test_enable(scan_en),
+    .gclk(input_clock)
+  );
+
+  wme_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(run & (level_take & (level_header | beat == 4'd15))),
+    .test_enable(scan_en),
+    .gclk(held_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_header <= level_header;
+    input_commit <= level_commit;
+    input_first <= level_first & !level_header;
+    input_last <= !level_header & (beat == 4'd15);
+    input_pair0 <= {1'b0, magnitude[0]} + {1'b0, magnitude[1]};
+    input_pair1 <= {1'b0, magnitude[2]} + {1'b0, magnitude[3]};
+  end
+
+  always_ff @(posedge held_clock) begin
+    held_block <= level_block;
   end
 
   // energy, at most 63 x 32768 < 2^21
   logic [20:0] energy;
   logic [20:0] energy_sum;
+  logic energy_clock;
 
   assign energy_sum = (input_first ? 21'd0 : energy) + {4'd0, input_pair0} + {4'd0, input_pair1};
 
-  always_ff @(posedge gclk) begin
-    if (input_valid & input_advance & !input_header) begin
-      energy <= energy_sum;
-    end
+  wme_clock_gate u_energy_gate (
+    .clk(clk),
+    .enable(run & (input_valid & input_advance & !input_header)),
+    .test_enable(scan_en),
+    .gclk(energy_clock)
+  );
+
+  always_ff @(posedge energy_clock) begin
+    energy <= energy_sum;
   end
 
   // motion index of the held block
@@ -141,6 +163,8 @@ module wme_jnd
   logic compute_load;
   logic compute_leave;
   logic output_free;
+  logic compute_clock;
+  logic lookup_clock;
 
   assign compute_load = input_valid & input_advance & (input_last | input_header);
   assign output_free = !strength_valid | strength_ready;
@@ -156,17 +180,30 @@ module wme_jnd
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (compute_load) begin
-      compute_header <= input_header;
-      compute_commit <= input_commit;
-      compute_energy <= energy_sum;
-      compute_motion_index <= held_motion_index;
-      compute_block <= held_block;
-      compute_step <= '0;
-    end else if (compute_valid & compute_step != 2'd2) begin
-      compute_step <= compute_step + 2'd1;
-    end
+  wme_clock_gate u_compute_gate (
+    .clk(clk),
+    .enable(run & compute_load),
+    .test_enable(scan_en),
+    .gclk(compute_clock)
+  );
+
+  wme_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(run & (compute_load | (compute_valid & compute_step != 2'd2))),
+    .test_enable(scan_en),
+    .gclk(lookup_clock)
+  );
+
+  always_ff @(posedge compute_clock) begin
+    compute_header <= input_header;
+    compute_commit <= input_commit;
+    compute_energy <= energy_sum;
+    compute_motion_index <= held_motion_index;
+    compute_block <= held_block;
+  end
+
+  always_ff @(posedge lookup_clock) begin
+    compute_step <= compute_load ? 2'd0 : compute_step + 2'd1;
   end
 
   // energy index, the bit length capped at 15
@@ -193,20 +230,24 @@ module wme_jnd
   logic [7:0] motion_entry;
   logic [15:0] first_product;
   logic [23:0] full_product;
+  logic table_clock;
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      luma_active <= '0;
-      energy_active <= '0;
-      motion_active <= '0;
-    end else if (compute_leave & compute_header & compute_commit) begin
-      luma_active <= luma_table;
-      energy_active <= energy_table;
-      motion_active <= motion_table;
-    end
+  wme_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(run & ((compute_leave & compute_header & compute_commit) | rst)),
+    .test_enable(scan_en),
+    .gclk(table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    luma_active <= rst ? '0 : luma_table;
+    energy_active <= rst ? '0 : energy_table;
+    motion_active <= rst ? '0 : motion_table;
   end
 
-  always_ff @(posedge gclk) begin
+  // The lookup gate opens for every step of the sequence, so the entries and the product keep
+  // their own step conditions.
+  always_ff @(posedge lookup_clock) begin
     if (compute_valid & compute_step == 2'd0) begin
       luma_entry <= luma_active[compute_block.side.mean[7:4]];
       energy_entry <= energy_active[energy_index];
@@ -230,18 +271,25 @@ module wme_jnd
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (compute_leave) begin
-      strength_header <= compute_header;
-      strength_commit <= compute_commit;
-      strength_block <= compute_block;
-      if (compute_header) begin
-        strength <= '0;
-      end else if (full_product[23:20] != 4'd0) begin
-        strength <= 8'd255;
-      end else begin
-        strength <= full_product[19:12];
-      end
+  logic strength_clock;
+
+  wme_clock_gate u_strength_gate (
+    .clk(clk),
+    .enable(run & compute_leave),
+    .test_enable(scan_en),
+    .gclk(strength_clock)
+  );
+
+  always_ff @(posedge strength_clock) begin
+    strength_header <= compute_header;
+    strength_commit <= compute_commit;
+    strength_block <= compute_block;
+    if (compute_header) begin
+      strength <= '0;
+    end else if (full_product[23:20] != 4'd0) begin
+      strength <= 8'd255;
+    end else begin
+      strength <= full_product[19:12];
     end
   end
 

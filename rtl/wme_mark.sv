@@ -115,17 +115,38 @@ module wme_mark
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // next block and seed rounds
+  logic next_clock;
+  logic seed_clock;
+
+  wme_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(run & strength_take),
+    .test_enable(scan_en),
+    .gclk(next_clock)
+  );
+
+  wme_clock_gate u_seed_gate (
+    .clk(clk),
+    .enable(run & (strength_take | (next_valid & !next_header & next_round != 3'd4))),
+    .test_enable(scan_en),
+    .gclk(seed_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_header <= strength_header;
+    next_commit <= strength_commit;
+    next_block <= strength_block;
+    next_strength <= strength;
+    next_high <= key[63:32] ^ {27'd0, strength_block.picture.session};
+  end
+
+  always_ff @(posedge seed_clock) begin
     if (strength_take) begin
-      next_header <= strength_header;
-      next_commit <= strength_commit;
-      next_block <= strength_block;
-      next_strength <= strength;
       next_round <= '0;
       next_state <= key[31:0] ^ {strength_block.picture.picture, strength_block.mb_y,
                                  strength_block.mb_x, strength_block.blk};
-      next_high <= key[63:32] ^ {27'd0, strength_block.picture.session};
-    end else if (next_valid & !next_header & next_round != 3'd4) begin
+    end else begin
       next_round <= next_round + 3'd1;
       next_state <= xorshift32(next_state) + next_high;
     end
@@ -139,17 +160,32 @@ module wme_mark
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      weight_active <= '0;
-      key_a_active <= '0;
-      key_b_active <= '0;
       commit_pulse <= 1'b0;
     end else begin
       commit_pulse <= commit_load;
-      if (commit_load) begin
-        weight_active <= weight_table;
-        key_a_active <= key_a;
-        key_b_active <= key_b;
-      end
+    end
+  end
+
+  // The weight gate opens whenever a commit token waits in the next-block register, because the
+  // issue stage's ready comes from the merge. The load keeps its own condition.
+  logic weight_clock;
+
+  wme_clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(run & ((next_valid & next_header & next_commit) | rst)),
+    .test_enable(scan_en),
+    .gclk(weight_clock)
+  );
+
+  always_ff @(posedge weight_clock) begin
+    if (rst) begin
+      weight_active <= '0;
+      key_a_active <= '0;
+      key_b_active <= '0;
+    end else if (commit_load) begin
+      weight_active <= weight_table;
+      key_a_active <= key_a;
+      key_b_active <= key_b;
     end
   end
 
@@ -168,11 +204,35 @@ module wme_mark
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // The gates from here to the output leave out the merge's ready, so their registers keep their
+  // load conditions and hold while a gate is open.
+  logic issue_block_clock;
+  logic issue_clock;
+
+  wme_clock_gate u_issue_block_gate (
+    .clk(clk),
+    .enable(run & next_ready),
+    .test_enable(scan_en),
+    .gclk(issue_block_clock)
+  );
+
+  wme_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(run & (next_ready | issue_valid)),
+    .test_enable(scan_en),
+    .gclk(issue_clock)
+  );
+
+  always_ff @(posedge issue_block_clock) begin
     if (issue_load) begin
       issue_header <= next_header;
       issue_block <= next_block;
       issue_strength <= next_strength;
+    end
+  end
+
+  always_ff @(posedge issue_clock) begin
+    if (issue_load) begin
       issue_state <= (next_state == 32'd0) ? SEED_FOR_ZERO : next_state;
       issue_beat <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -199,7 +259,16 @@ module wme_mark
   end
 
   // a header token carries its picture fields in the product register
-  always_ff @(posedge gclk) begin
+  logic product_clock;
+
+  wme_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(run & issue_valid),
+    .test_enable(scan_en),
+    .gclk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     if (issue_step) begin
       product_header <= issue_header;
       product_beat <= issue_beat;
@@ -236,23 +305,48 @@ module wme_mark
     end
   end
 
-  // The issue stage still holds a block's descriptor when that block's first
-  // step reaches the output, because the later steps wait behind it.
-  always_ff @(posedge gclk) begin
+  // output and its descriptor
+  logic output_clock;
+  logic mark_block_clock;
+
+  wme_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(run & product_valid),
+    .test_enable(scan_en),
+    .gclk(output_clock)
+  );
+
+  wme_clock_gate u_mark_block_gate (
+    .clk(clk),
+    .enable(run & (product_valid & (product_header | product_beat == 4'd0))),
+    .test_enable(scan_en),
+    .gclk(mark_block_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (product_valid & output_free) begin
       mark_header <= product_header;
       mark_index <= product_beat;
       if (product_header) begin
-        mark_block <= '0;
-        mark_block.picture <= product_bits[$bits(picture_t)-1:0];
         mark_w <= '0;
       end else begin
-        if (product_beat == 4'd0) begin
-          mark_block <= issue_block;
-        end
         for (int lane = 0; lane < LANES; lane++) begin
           mark_w[lane] <= product_sign[lane] ? 8'd0 - {1'b0, magnitude[lane]} : {1'b0, magnitude[lane]};
         end
+      end
+    end
+  end
+
+  // The issue stage still holds a block's descriptor when that block's first
+  // step reaches the output, because the later steps wait behind it. The gate
+  // is open only for a header or a first step, so the step needs no test here.
+  always_ff @(posedge mark_block_clock) begin
+    if (product_valid & output_free) begin
+      if (product_header) begin
+        mark_block <= '0;
+        mark_block.picture <= product_bits[$bits(picture_t)-1:0];
+      end else begin
+        mark_block <= issue_block;
       end
     end
   end

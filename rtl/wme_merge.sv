@@ -74,7 +74,7 @@ module wme_merge
   // watermark rows: the even transfer waits for its odd half
   logic [LANES-1:0] [7:0] w_low;
   logic w_low_valid;
-  logic [1:0] [7:0] [7:0] w_rows;
+  logic [7:0] [7:0] w_rows [2];
   logic w_write;
   logic w_read;
   logic [1:0] w_count;
@@ -100,13 +100,37 @@ module wme_merge
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (mark_take & !mark_header & !mark_index[0]) begin
-      w_low <= mark_w;
+  // An even beat is always taken and an odd one whenever an entry is free (w_count below 2), so
+  // these enables equal the loads.
+  logic low_clock;
+
+  wme_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(run & (mark_valid & !mark_header & !mark_index[0])),
+    .test_enable(scan_en),
+    .gclk(low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    w_low <= mark_w;
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_w_row
+    logic w_clock;
+    logic [7:0] [7:0] row_w;
+
+    wme_clock_gate u_w_gate (
+      .clk(clk),
+      .enable(run & (mark_valid & !mark_header & mark_index[0] & w_count != 2'd2 & w_write == 1'(entry))),
+      .test_enable(scan_en),
+      .gclk(w_clock)
+    );
+
+    always_ff @(posedge w_clock) begin
+      row_w <= {mark_w, w_low};
     end
-    if (mark_take & !mark_header & mark_index[0]) begin
-      w_rows[w_write] <= {mark_w, w_low};
-    end
+
+    assign w_rows[entry] = row_w;
   end
 
   // pairing with the drift rows
@@ -142,19 +166,46 @@ module wme_merge
     end
   end
 
-  // block buffers in scan order, and the descriptor of each
+  // block buffers, one clock gate a raster row, and the descriptor of each
+  coef_row_t change_rows [2][8];
   level_t [1:0] [63:0] change_buffer;
-  block_t [1:0] entry_block;
+  block_t entry_block [2];
 
-  always_ff @(posedge gclk) begin
-    if (fire) begin
-      for (int scan = 0; scan < 64; scan++) begin
-        if (RASTER_OF_SCAN[scan][5:3] == drift_row) begin
-          change_buffer[write_entry][scan] <= change_new[RASTER_OF_SCAN[scan][2:0]];
-        end
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      logic row_clock;
+      coef_row_t row_change;
+
+      wme_clock_gate u_row_gate (
+        .clk(clk),
+        .enable(run & (fire & write_entry == 1'(entry) & drift_row == 3'(row))),
+        .test_enable(scan_en),
+        .gclk(row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        row_change <= change_new;
       end
-      if (drift_row == 3'd0) begin
-        entry_block[write_entry] <= drift_block;
+
+      assign change_rows[entry][row] = row_change;
+
+      if (row == 0) begin : g_block
+        block_t row_block;
+
+        always_ff @(posedge row_clock) begin
+          row_block <= drift_block;
+        end
+
+        assign entry_block[entry] = row_block;
+      end
+    end
+  end
+
+  // scan order view of the buffers
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int scan = 0; scan < 64; scan++) begin
+        change_buffer[entry][scan] = change_rows[entry][RASTER_OF_SCAN[scan][5:3]][RASTER_OF_SCAN[scan][2:0]];
       end
     end
   end
@@ -182,18 +233,41 @@ module wme_merge
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // Both gates leave out the dequantizer's ready, so the registers keep the ready term of their
+  // loads. A fire always finds the skid empty, and with the skid empty the change gate opens only
+  // for a fire.
+  logic change_clock;
+  logic change_skid_clock;
+
+  wme_clock_gate u_change_gate (
+    .clk(clk),
+    .enable(run & (fire | change_skid_valid)),
+    .test_enable(scan_en),
+    .gclk(change_clock)
+  );
+
+  wme_clock_gate u_change_skid_gate (
+    .clk(clk),
+    .enable(run & (fire & change_valid)),
+    .test_enable(scan_en),
+    .gclk(change_skid_clock)
+  );
+
+  always_ff @(posedge change_clock) begin
     if (change_pop | !change_valid) begin
       if (change_skid_valid) begin
         change_entry <= skid_entry;
         change_row <= skid_row;
         change_levels <= skid_levels;
-      end else if (fire) begin
+      end else begin
         change_entry <= write_entry;
         change_row <= drift_row;
         change_levels <= change_new;
       end
     end
+  end
+
+  always_ff @(posedge change_skid_clock) begin
     if (fire & ((change_valid & !change_pop) | change_skid_valid)) begin
       skid_entry <= write_entry;
       skid_row <= drift_row;
@@ -258,10 +332,17 @@ module wme_merge
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (header_take) begin
-      header_picture <= mark_block.picture;
-    end
+  logic header_clock;
+
+  wme_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(run & (mark_valid & mark_header & header_room)),
+    .test_enable(scan_en),
+    .gclk(header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    header_picture <= mark_block.picture;
   end
 
   // delay read, slot seq[2:0]
@@ -321,7 +402,18 @@ module wme_merge
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // The sum stage is read only under sum_valid, so it loads only when the select stage is valid,
+  // and the stale value it holds between beats is never used.
+  logic sum_clock;
+
+  wme_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(run & select_valid),
+    .test_enable(scan_en),
+    .gclk(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_header <= select_header;
     sum_first <= !select_header & (select_beat == 4'd0);
     sum_last <= !select_header & (select_beat == 4'd15);
@@ -345,6 +437,7 @@ module wme_merge
   end
 
   // re-encoder port register
+  // It stays on the run gate with the other port registers to keep their clock arrival.
   logic enc_last;
   sideband_t enc_side;
 

@@ -103,16 +103,47 @@ module wme_recon
     bottom_next[7] = column_new[7];
   end
 
-  always_ff @(posedge gclk) begin
-    if (pred_take) begin
-      slot_rows[pred_index][pred_row] <= pred;
-    end
-    if (residual_take) begin
-      for (int r = 0; r < 8; r++) begin
-        slot_rows[column_index][r] <= {column_new[r], slot_rows[column_index][r][7:1]};
+  // slot rows and descriptors, one clock gate a row
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic column_load;
+    logic block_clock;
+    block_t descriptor;
+
+    assign column_load = residual_take & column_index == INDEX_BITS'(i);
+
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      logic pred_load;
+      logic row_clock;
+      diff_row_t row_pixels;
+
+      assign pred_load = pred_take & pred_index == INDEX_BITS'(i) & pred_row == 3'(r);
+
+      wme_clock_gate u_row_gate (
+        .clk(clk),
+        .enable(run & (pred_load | column_load)),
+        .test_enable(scan_en),
+        .gclk(row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        row_pixels <= column_load ? {column_new[r], row_pixels[7:1]} : pred;
       end
-      slot_block[column_index] <= residual_block;
+
+      assign slot_rows[i][r] = row_pixels;
     end
+
+    wme_clock_gate u_block_gate (
+      .clk(clk),
+      .enable(run & column_load),
+      .test_enable(scan_en),
+      .gclk(block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      descriptor <= residual_block;
+    end
+
+    assign slot_block[i] = descriptor;
   end
 
   always_ff @(posedge gclk) begin
@@ -138,12 +169,19 @@ module wme_recon
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (residual_take && residual_col == 3'd7) begin
-      edge_block <= residual_block;
-      edge_right <= column_new;
-      edge_bottom <= bottom_next;
-    end
+  logic edge_clock;
+
+  wme_clock_gate u_edge_gate (
+    .clk(clk),
+    .enable(run & residual_take & residual_col == 3'd7),
+    .test_enable(scan_en),
+    .gclk(edge_clock)
+  );
+
+  always_ff @(posedge edge_clock) begin
+    edge_block <= residual_block;
+    edge_right <= column_new;
+    edge_bottom <= bottom_next;
   end
 
   // write-back of finished blocks, one row a cycle
@@ -155,6 +193,7 @@ module wme_recon
   logic slot_free;
   logic tile_free;
   logic write_go;
+  logic tile_load;
   logic [3:0] write_slot;
   logic [7:0] write_address;
   logic [63:0] write_data;
@@ -165,23 +204,40 @@ module wme_recon
   assign slot_free = (write_block.blk != 2'd0) | (tiles_held != 5'd16);
   assign tile_free = ~(write_block.blk == 2'd3 && write_row == 3'd7) | ~tile_valid | tile_ready;
   assign write_go = write_ready & slot_free & tile_free;
+  assign tile_load = write_go & write_block.blk == 2'd3 & write_row == 3'd7;
   assign write_slot = tiles_filled[3:0];
   assign write_address = {write_slot[2:0], write_block.blk[1], write_row, write_block.blk[0]};
   assign write_data = slot_rows[write_index][write_row];
 
-  always_ff @(posedge gclk) begin
+  logic write_clock;
+
+  wme_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(run & (write_go | rst)),
+    .test_enable(scan_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_row <= rst ? 3'd0 : write_row + 3'd1;
+  end
+
+  always_ff @(posedge write_clock) begin
     if (rst) begin
       write_pointer <= '0;
-      write_row <= 3'd0;
       tiles_filled <= 5'd0;
-    end else if (write_go) begin
-      write_row <= write_row + 3'd1;
-      if (write_row == 3'd7) begin
-        write_pointer <= write_pointer + 1'b1;
-        if (write_block.blk == 2'd3) begin
-          tiles_filled <= tiles_filled + 5'd1;
-        end
+    end else if (write_row == 3'd7) begin
+      write_pointer <= write_pointer + 1'b1;
+      if (write_block.blk == 2'd3) begin
+        tiles_filled <= tiles_filled + 5'd1;
       end
+    end
+  end
+
+  // tile_slot copies tiles_filled, so it stays on the write gate to avoid hold cells on the copy
+  always_ff @(posedge write_clock) begin
+    if (tile_load) begin
+      tile_slot <= write_slot;
     end
   end
 
@@ -189,18 +245,24 @@ module wme_recon
   always_ff @(posedge gclk) begin
     if (rst) begin
       tile_valid <= 1'b0;
-    end else if (write_go && write_block.blk == 2'd3 && write_row == 3'd7) begin
+    end else if (tile_load) begin
       tile_valid <= 1'b1;
     end else if (tile_ready) begin
       tile_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (write_go && write_block.blk == 2'd3 && write_row == 3'd7) begin
-      tile_block <= write_block;
-      tile_slot <= write_slot;
-    end
+  logic tile_clock;
+
+  wme_clock_gate u_tile_gate (
+    .clk(clk),
+    .enable(run & tile_load),
+    .test_enable(scan_en),
+    .gclk(tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    tile_block <= write_block;
   end
 
   // buffer macros, where a read waits while we write the same macro

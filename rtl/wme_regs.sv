@@ -356,13 +356,53 @@ module wme_regs
     end
   end
 
+  // clock gates of the register file
+  // Apart from the handshake, the file's registers load only during an access, on a block or at
+  // reset, so each group runs on a gate that opens for exactly those cycles.
+  logic command_load;
+  logic command_clock;
+  logic decode_clock;
+  logic return_clock;
+  logic count_clock;
+
+  assign command_load = file_state == FILE_IDLE && request_seen;
+
+  wme_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(command_load),
+    .test_enable(scan_en),
+    .gclk(command_clock)
+  );
+
+  wme_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(file_state == FILE_DECODE),
+    .test_enable(scan_en),
+    .gclk(decode_clock)
+  );
+
+  wme_clock_gate u_return_gate (
+    .clk(clk),
+    .enable(perform),
+    .test_enable(scan_en),
+    .gclk(return_clock)
+  );
+
+  wme_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(rst || block_emitted),
+    .test_enable(scan_en),
+    .gclk(count_clock)
+  );
+
   // command capture across the crossing
-  always_ff @(posedge clk) begin
-    if (file_state == FILE_IDLE) begin
-      command_address <= request_address;
-      command_write <= request_write;
-      command_data <= request_data;
-    end
+  // Only the decode and access states read the command, and the file leaves the idle state only
+  // in a cycle with request_seen, so the capture loads in idle cycles with request_seen alone. The
+  // request's fields are held stable while it is up.
+  always_ff @(posedge command_clock) begin
+    command_address <= request_address;
+    command_write <= request_write;
+    command_data <= request_data;
   end
 
   // address decode
@@ -390,12 +430,10 @@ module wme_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (file_state == FILE_DECODE) begin
-      select <= decoded;
-      command_mapped <= |decoded;
-      command_shadow <= |decoded[WORDS-1:LUMA];
-    end
+  always_ff @(posedge decode_clock) begin
+    select <= decoded;
+    command_mapped <= |decoded;
+    command_shadow <= |decoded[WORDS-1:LUMA];
   end
 
   // control and commit
@@ -445,23 +483,27 @@ module wme_regs
   logic [23:0] diff_base_high;
   logic [23:0] session_stride_high;
   logic [23:0] frame_size_high;
+  logic [FRAME_SIZE:DIFF_BASE] address_clock;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      diff_base_high <= '0;
-      session_stride_high <= '0;
-      frame_size_high <= '0;
-    end else begin
-      if (write_enable[DIFF_BASE]) begin
-        diff_base_high <= command_data[31:8];
-      end
-      if (write_enable[SESSION_STRIDE]) begin
-        session_stride_high <= command_data[31:8];
-      end
-      if (write_enable[FRAME_SIZE]) begin
-        frame_size_high <= command_data[31:8];
-      end
-    end
+  for (genvar word = DIFF_BASE; word <= FRAME_SIZE; word++) begin : g_address_gate
+    wme_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || write_enable[word]),
+      .test_enable(scan_en),
+      .gclk(address_clock[word])
+    );
+  end
+
+  always_ff @(posedge address_clock[DIFF_BASE]) begin
+    diff_base_high <= rst ? '0 : command_data[31:8];
+  end
+
+  always_ff @(posedge address_clock[SESSION_STRIDE]) begin
+    session_stride_high <= rst ? '0 : command_data[31:8];
+  end
+
+  always_ff @(posedge address_clock[FRAME_SIZE]) begin
+    frame_size_high <= rst ? '0 : command_data[31:8];
   end
 
   assign diff_base = {diff_base_high, 8'h00};
@@ -471,10 +513,10 @@ module wme_regs
   // block count
   logic [31:0] block_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clock) begin
     if (rst) begin
       block_count <= '0;
-    end else if (block_emitted) begin
+    end else begin
       block_count <= block_count + 32'd1;
     end
   end
@@ -484,27 +526,33 @@ module wme_regs
   logic [15:0][31:0] weight_words;
   logic [3:0][31:0] key_words;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      jnd_words <= '0;
-      weight_words <= '0;
-      key_words <= '0;
-    end else begin
-      for (int w = 0; w < 12; w++) begin
-        if (write_enable[LUMA + w]) begin
-          jnd_words[w] <= command_data;
-        end
-      end
-      for (int w = 0; w < 16; w++) begin
-        if (write_enable[WEIGHT + w]) begin
-          weight_words[w] <= command_data;
-        end
-      end
-      for (int w = 0; w < 4; w++) begin
-        if (write_enable[KEY + w]) begin
-          key_words[w] <= command_data;
-        end
-      end
+  // one gate a word, open for its writes and the reset
+  logic [WORDS-1:LUMA] table_clock;
+
+  for (genvar word = LUMA; word < WORDS; word++) begin : g_table_gate
+    wme_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || write_enable[word]),
+      .test_enable(scan_en),
+      .gclk(table_clock[word])
+    );
+  end
+
+  for (genvar w = 0; w < 12; w++) begin : g_jnd_word
+    always_ff @(posedge table_clock[LUMA + w]) begin
+      jnd_words[w] <= rst ? '0 : command_data;
+    end
+  end
+
+  for (genvar w = 0; w < 16; w++) begin : g_weight_word
+    always_ff @(posedge table_clock[WEIGHT + w]) begin
+      weight_words[w] <= rst ? '0 : command_data;
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_key_word
+    always_ff @(posedge table_clock[KEY + w]) begin
+      key_words[w] <= rst ? '0 : command_data;
     end
   end
 
@@ -539,11 +587,9 @@ module wme_regs
   end
 
   // Returned data stay put from the acknowledge until the request falls.
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      return_data <= selected_word;
-      return_error <= !command_mapped;
-    end
+  always_ff @(posedge return_clock) begin
+    return_data <= selected_word;
+    return_error <= !command_mapped;
   end
 
 endmodule

@@ -13,6 +13,7 @@ module wme_sram_2p (
   logic write_clk;
   logic [63:0] macro_data;
   logic read_pending;
+  logic hold_clk;
   logic [63:0] held;
 
   // Each port draws its clock energy on every edge whatever its enable, so each is clocked only
@@ -43,15 +44,21 @@ module wme_sram_2p (
     .wmask_in({64{1'b1}})
   );
 
-  // the macro output is undefined after a cycle without a read, so keep the last word
+  // The macro output is undefined after a cycle without a read, so we keep the last word. The
+  // pending flag must fall in the cycle after the read, so it stays on the free clock.
   always_ff @(posedge clk) begin
     read_pending <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      held <= macro_data;
-    end
+  wme_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(test_enable),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held <= macro_data;
   end
 
   assign read_data = read_pending ? macro_data : held;

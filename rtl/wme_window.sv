@@ -82,6 +82,7 @@ module wme_window
   );
 
   logic advance;
+  logic data_valid;
   logic [3:0] bank_read;
   logic [3:0] bank_write;
 
@@ -134,13 +135,26 @@ module wme_window
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (queue_push[bank]) begin
-        queue_address[bank][queue_tail[bank]] <= refill_address;
-        queue_data[bank][queue_tail[bank]] <= (2'(bank) == refill_bank) ? refill_data[63:0]
-                                                                        : refill_data[127:64];
+  for (genvar bank = 0; bank < 4; bank++) begin : g_queue
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic entry_clock;
+      logic [7:0] entry_address;
+      logic [63:0] entry_data;
+
+      wme_clock_gate u_queue_gate (
+        .clk(clk),
+        .enable(run & (queue_push[bank] & (queue_tail[bank] == 2'(entry)))),
+        .test_enable(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_address <= refill_address;
+        entry_data <= (2'(bank) == refill_bank) ? refill_data[63:0] : refill_data[127:64];
       end
+
+      assign queue_address[bank][entry] = entry_address;
+      assign queue_data[bank][entry] = entry_data;
     end
   end
 
@@ -171,11 +185,25 @@ module wme_window
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (block_take) begin
-      slot_block[accept_pointer[1:0]] <= fetch_block;
-      slot_miss[accept_pointer[1:0]] <= fetch_miss;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clock;
+    block_t entry_block;
+    logic entry_miss;
+
+    wme_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(run & (block_take & (accept_pointer[1:0] == 2'(slot)))),
+      .test_enable(scan_en),
+      .gclk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      entry_block <= fetch_block;
+      entry_miss <= fetch_miss;
     end
+
+    assign slot_block[slot] = entry_block;
+    assign slot_miss[slot] = entry_miss;
   end
 
   // A block must not read before the refill words accepted ahead of it are
@@ -242,6 +270,18 @@ module wme_window
     end
   end
 
+  // step clocks
+  logic [3:0] step_clock;
+
+  for (genvar step = 0; step < 4; step++) begin : g_step
+    wme_clock_gate u_step_gate (
+      .clk(clk),
+      .enable(run & (geometry_busy & (geometry_step == 3'(step)))),
+      .test_enable(scan_en),
+      .gclk(step_clock[step])
+    );
+  end
+
   // step 0: block origin plus full-pel motion
   logic signed [13:0] motion_x;
   logic signed [11:0] motion_y;
@@ -265,17 +305,15 @@ module wme_window
   assign block_x = {4'b0000, geometry_block.mb_x, geometry_block.blk[0], 3'b000};
   assign block_y = {4'b0000, geometry_block.mb_y, geometry_block.blk[1], 3'b000};
 
-  always_ff @(posedge gclk) begin
-    if (geometry_busy && geometry_step == 3'd0) begin
-      origin_x <= block_x + coordinate_t'(full_step_x);
-      origin_y <= block_y + coordinate_t'(full_step_y);
-      fraction_x <= motion_x[1:0];
-      fraction_y <= motion_y[1:0];
-      width_last <= {geometry_block.picture.width_mbs - 8'd1, 4'hf};
-      height_last <= {1'b0, geometry_block.picture.height_mbs - 7'd1, 4'hf};
-      row_product <= 13'(geometry_block.mb_y) * 13'(geometry_block.picture.width_mbs);
-      block_mb_y <= geometry_block.mb_y;
-    end
+  always_ff @(posedge step_clock[0]) begin
+    origin_x <= block_x + coordinate_t'(full_step_x);
+    origin_y <= block_y + coordinate_t'(full_step_y);
+    fraction_x <= motion_x[1:0];
+    fraction_y <= motion_y[1:0];
+    width_last <= {geometry_block.picture.width_mbs - 8'd1, 4'hf};
+    height_last <= {1'b0, geometry_block.picture.height_mbs - 7'd1, 4'hf};
+    row_product <= 13'(geometry_block.mb_y) * 13'(geometry_block.picture.width_mbs);
+    block_mb_y <= geometry_block.mb_y;
   end
 
   // step 1: needed span, 13 pixels with a fraction, else 8
@@ -284,13 +322,11 @@ module wme_window
   coordinate_t span_top;
   coordinate_t pixel_left;
 
-  always_ff @(posedge gclk) begin
-    if (geometry_busy && geometry_step == 3'd1) begin
-      span_left <= origin_x - ((fraction_x != 2'd0) ? 15'sd2 : 15'sd0);
-      span_right <= origin_x + ((fraction_x != 2'd0) ? 15'sd10 : 15'sd7);
-      span_top <= origin_y - ((fraction_y != 2'd0) ? 15'sd2 : 15'sd0);
-      pixel_left <= origin_x - 15'sd2;
-    end
+  always_ff @(posedge step_clock[1]) begin
+    span_left <= origin_x - ((fraction_x != 2'd0) ? 15'sd2 : 15'sd0);
+    span_right <= origin_x + ((fraction_x != 2'd0) ? 15'sd10 : 15'sd7);
+    span_top <= origin_y - ((fraction_y != 2'd0) ? 15'sd2 : 15'sd0);
+    pixel_left <= origin_x - 15'sd2;
   end
 
   // step 2: edge clamps
@@ -300,14 +336,12 @@ module wme_window
   logic [4:0] rise_from;
   logic [4:0] rise_until;
 
-  always_ff @(posedge gclk) begin
-    if (geometry_busy && geometry_step == 3'd2) begin
-      clamped_left <= clamp_coordinate(span_left, width_last);
-      clamped_right <= clamp_coordinate(span_right, width_last);
-      clamped_top <= clamp_coordinate(span_top, height_last);
-      rise_from <= clamp_count(-span_top);
-      rise_until <= clamp_count(coordinate_t'({3'b000, height_last}) - span_top);
-    end
+  always_ff @(posedge step_clock[2]) begin
+    clamped_left <= clamp_coordinate(span_left, width_last);
+    clamped_right <= clamp_coordinate(span_right, width_last);
+    clamped_top <= clamp_coordinate(span_top, height_last);
+    rise_from <= clamp_count(-span_top);
+    rise_until <= clamp_count(coordinate_t'({3'b000, height_last}) - span_top);
   end
 
   // step 3: tile column, word span, pixel offset and first window row
@@ -323,22 +357,32 @@ module wme_window
   assign column_offset = pixel_left - coordinate_t'({4'b0000, clamped_left[10:4], 4'b0000});
   assign right_offset = coordinate_t'({3'b000, width_last}) - coordinate_t'({4'b0000, clamped_left[10:4], 4'b0000});
 
-  always_ff @(posedge gclk) begin
-    if (geometry_busy && geometry_step == 3'd3) begin
-      linear_column <= row_product + 13'(clamped_left[10:4]);
-      word_low <= {1'b0, clamped_left[3]};
-      word_high <= 2'(clamped_right[10:3] - {clamped_left[10:4], 1'b0});
-      if (column_offset < -15'sd16) begin
-        pixel_offset <= -7'sd16;
-      end else if (column_offset > 15'sd31) begin
-        pixel_offset <= 7'sd31;
-      end else begin
-        pixel_offset <= 7'(column_offset);
-      end
-      right_limit <= (right_offset > 15'sd63) ? 6'd63 : 6'(right_offset);
-      first_row <= geometry_miss ? 6'd0 : 6'(clamped_top + 12'd16 - {1'b0, block_mb_y, 4'b0000});
+  always_ff @(posedge step_clock[3]) begin
+    linear_column <= row_product + 13'(clamped_left[10:4]);
+    word_low <= {1'b0, clamped_left[3]};
+    word_high <= 2'(clamped_right[10:3] - {clamped_left[10:4], 1'b0});
+    if (column_offset < -15'sd16) begin
+      pixel_offset <= -7'sd16;
+    end else if (column_offset > 15'sd31) begin
+      pixel_offset <= 7'sd31;
+    end else begin
+      pixel_offset <= 7'(column_offset);
     end
+    right_limit <= (right_offset > 15'sd63) ? 6'd63 : 6'(right_offset);
+    first_row <= geometry_miss ? 6'd0 : 6'(clamped_top + 12'd16 - {1'b0, block_mb_y, 4'b0000});
   end
+
+  // Steps 4 and 5 and the block fields of the row issue share a gate, which keeps the copy of
+  // the step registers into the issue registers within one gate. The enable is the union of
+  // their loads (steps 4 and 5 are the busy steps with bit 2 set), so the loads stay below.
+  logic issue_clock;
+
+  wme_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(run & ((geometry_busy & geometry_step[2]) | next_take)),
+    .test_enable(scan_en),
+    .gclk(issue_clock)
+  );
 
   // step 4: slot of the first column, per-pixel word and byte
   logic [3:0] first_slot;
@@ -346,7 +390,7 @@ module wme_window
   logic [1:0] next_pixel_word [13];
   logic [2:0] next_pixel_byte [13];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge issue_clock) begin
     if (geometry_busy && geometry_step == 3'd4) begin
       first_slot <= modulo10(linear_column);
       first_address <= geometry_miss ? 8'd240 : ({first_row, 2'b00} + 8'(first_row));
@@ -377,7 +421,7 @@ module wme_window
   logic [4:0] next_rise_from;
   logic [4:0] next_rise_until;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge issue_clock) begin
     if (geometry_busy && geometry_step == 3'd5) begin
       next_miss <= geometry_miss;
       next_slot <= geometry_slot;
@@ -444,19 +488,9 @@ module wme_window
 
   always_ff @(posedge gclk) begin
     if (next_take) begin
-      current_miss <= next_miss;
       current_row <= '0;
-      current_rows_last <= next_rows_last;
-      current_row_offset <= next_row_offset;
-      current_word_low <= next_word_low;
-      current_word_high <= next_word_high;
-      current_column_part <= next_column_part;
-      current_pixel_word <= next_pixel_word;
-      current_pixel_byte <= next_pixel_byte;
       current_address <= next_address;
       current_bank <= next_bank;
-      current_rise_from <= next_rise_from;
-      current_rise_until <= next_rise_until;
     end else if (current_active && advance) begin
       current_row <= current_row + 4'd1;
       if (current_rise) begin
@@ -466,13 +500,38 @@ module wme_window
     end
   end
 
+  always_ff @(posedge issue_clock) begin
+    if (next_take) begin
+      current_miss <= next_miss;
+      current_rows_last <= next_rows_last;
+      current_row_offset <= next_row_offset;
+      current_word_low <= next_word_low;
+      current_word_high <= next_word_high;
+      current_column_part <= next_column_part;
+      current_pixel_word <= next_pixel_word;
+      current_pixel_byte <= next_pixel_byte;
+      current_rise_from <= next_rise_from;
+      current_rise_until <= next_rise_until;
+    end
+  end
+
   // access stage: bank addresses and byte selects of one row
+  logic access_clock;
   logic access_valid;
   logic access_last;
   logic [3:0] access_row;
   logic [3:0] access_enable;
   logic [7:0] access_address [4];
   logic [4:0] access_select [13];
+
+  // The data and output stages share the gate, which keeps the copies from stage to stage
+  // within one gate. The enable is the union of the three loads, so the loads stay below.
+  wme_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(run & (advance & (current_active | access_valid | data_valid))),
+    .test_enable(scan_en),
+    .gclk(access_clock)
+  );
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -482,7 +541,7 @@ module wme_window
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge access_clock) begin
     if (advance && current_active) begin
       access_last <= (current_row == current_rows_last);
       access_row <= current_row + current_row_offset;
@@ -565,7 +624,6 @@ module wme_window
   end
 
   // data stage: bank outputs arrive, selects wait with them
-  logic data_valid;
   logic data_last;
   logic [3:0] data_row;
   logic [4:0] data_select [13];
@@ -580,7 +638,7 @@ module wme_window
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge access_clock) begin
     if (advance && access_valid) begin
       data_last <= access_last;
       data_row <= access_row;
@@ -610,7 +668,7 @@ module wme_window
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge access_clock) begin
     if (advance && data_valid) begin
       window_pixels <= aligned;
       window_row <= data_row;

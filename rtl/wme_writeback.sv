@@ -8,6 +8,7 @@ module wme_writeback
   input  logic clk,
   input  logic rst,
   input  logic run,
+  input  logic scan_en,
   input  logic reset_n_async,
 
   input  logic [31:0] diff_base,
@@ -78,33 +79,62 @@ module wme_writeback
 
   assign tile_take = tile_valid & tile_ready & run;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      address_stage <= 2'd0;
-    end else if (tile_take || address_stage != 2'd0) begin
-      address_stage <= address_stage + 2'd1;
-    end
+  // These gates take no run term. The stream's transfers (tile_take, wbuf_grant) carry it already,
+  // and the address stages after a take must advance through a stall as they did on the free clock.
+  logic address_clock;
+  logic pending_clock;
+  logic offset_clock;
+  logic sum_clock;
+
+  wme_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(tile_take | address_stage != 2'd0 | rst),
+    .test_enable(scan_en),
+    .gclk(address_clock)
+  );
+
+  wme_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(tile_take),
+    .test_enable(scan_en),
+    .gclk(pending_clock)
+  );
+
+  wme_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(address_stage == 2'd1),
+    .test_enable(scan_en),
+    .gclk(offset_clock)
+  );
+
+  wme_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(address_stage == 2'd2),
+    .test_enable(scan_en),
+    .gclk(sum_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    address_stage <= rst ? 2'd0 : address_stage + 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (tile_take) begin
-      pending_block <= tile_block;
-      pending_slot <= tile_slot;
-    end
+  always_ff @(posedge pending_clock) begin
+    pending_block <= tile_block;
+    pending_slot <= tile_slot;
+  end
 
-    // offsets of the session and of the tile
-    if (address_stage == 2'd1) begin
-      session_offset <= 32'(pending_block.picture.session) * session_stride;
-      tile_index <= 15'(pending_block.mb_y) * 15'(pending_block.picture.width_mbs) + 15'(pending_block.mb_x);
-      pending_last <= (8'(pending_block.mb_x) == pending_block.picture.width_mbs - 8'd1)
-                    & (pending_block.mb_y == pending_block.picture.height_mbs - 7'd1);
-    end
+  // offsets of the session and of the tile
+  always_ff @(posedge offset_clock) begin
+    session_offset <= 32'(pending_block.picture.session) * session_stride;
+    tile_index <= 15'(pending_block.mb_y) * 15'(pending_block.picture.width_mbs) + 15'(pending_block.mb_x);
+    pending_last <= (8'(pending_block.mb_x) == pending_block.picture.width_mbs - 8'd1)
+                  & (pending_block.mb_y == pending_block.picture.height_mbs - 7'd1);
+  end
 
-    // new differences go to the buffer the picture does not read
-    if (address_stage == 2'd2) begin
-      base_sum <= diff_base + session_offset;
-      tile_offset <= (pending_block.picture.parity ? 32'd0 : frame_size) + {9'd0, tile_index, 8'd0};
-    end
+  // new differences go to the buffer the picture does not read
+  always_ff @(posedge sum_clock) begin
+    base_sum <= diff_base + session_offset;
+    tile_offset <= (pending_block.picture.parity ? 32'd0 : frame_size) + {9'd0, tile_index, 8'd0};
   end
 
   // tile queue
@@ -122,12 +152,28 @@ module wme_writeback
   assign push = address_stage == 2'd3;
   assign queue_count = push_pointer - response_pointer;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_address[push_pointer[3:0]] <= base_sum + tile_offset;
-      queue_slot[push_pointer[3:0]] <= pending_slot;
-      queue_last[push_pointer[3:0]] <= pending_last;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clock;
+    logic [31:0] entry_address;
+    logic [3:0] entry_slot;
+    logic entry_last;
+
+    wme_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push & push_pointer[3:0] == 4'(i)),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_address <= base_sum + tile_offset;
+      entry_slot <= pending_slot;
+      entry_last <= pending_last;
     end
+
+    assign queue_address[i] = entry_address;
+    assign queue_slot[i] = entry_slot;
+    assign queue_last[i] = entry_last;
   end
 
   // a tile is taken only with the address stages idle and a queue entry free
@@ -148,16 +194,20 @@ module wme_writeback
     end
   end
 
+  always_ff @(posedge address_clock) begin
+    if (rst) begin
+      push_pointer <= 5'd0;
+    end else if (push) begin
+      push_pointer <= push_pointer + 5'd1;
+    end
+  end
+
   // address channel
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_pointer <= 5'd0;
       address_pointer <= 5'd0;
       awvalid_q <= 1'b0;
     end else begin
-      if (push) begin
-        push_pointer <= push_pointer + 5'd1;
-      end
       if ((!awvalid_q || address_take) && address_pointer != push_pointer) begin
         awvalid_q <= 1'b1;
         address_pointer <= address_pointer + 5'd1;
@@ -183,25 +233,38 @@ module wme_writeback
   assign wbuf_read = (read_pointer != address_pointer) & ({1'b0, data_count} + 4'(read_pending) < 4'(DATA_DEPTH));
   assign wbuf_slot = queue_slot[read_pointer[3:0]];
 
+  logic read_clock;
+
+  wme_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(wbuf_grant | rst),
+    .test_enable(scan_en),
+    .gclk(read_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= 5'd0;
-      wbuf_word <= 5'd0;
-      tiles_drained <= 5'd0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= wbuf_grant;
-      if (wbuf_grant) begin
-        wbuf_word <= wbuf_word + 5'd1;
-        if (wbuf_word == 5'd31) begin
-          read_pointer <= read_pointer + 5'd1;
-          tiles_drained <= tiles_drained + 5'd1;
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
+    wbuf_word <= rst ? 5'd0 : wbuf_word + 5'd1;
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (rst) begin
+      read_pointer <= 5'd0;
+      tiles_drained <= 5'd0;
+    end else if (wbuf_word == 5'd31) begin
+      read_pointer <= read_pointer + 5'd1;
+      tiles_drained <= tiles_drained + 5'd1;
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
     if (wbuf_grant) begin
       read_last <= wbuf_word == 5'd31;
     end
@@ -217,11 +280,25 @@ module wme_writeback
   assign data_count = data_write_pointer - data_read_pointer;
   assign data_pop = (!wvalid_q || data_take) && data_count != 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (data_push) begin
-      data_word[data_write_pointer[1:0]] <= wbuf_data;
-      data_last[data_write_pointer[1:0]] <= read_last;
+  for (genvar i = 0; i < DATA_DEPTH; i++) begin : g_data
+    logic entry_clock;
+    logic [63:0] entry_word;
+    logic entry_last;
+
+    wme_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(data_push & data_write_pointer[1:0] == 2'(i)),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= wbuf_data;
+      entry_last <= read_last;
     end
+
+    assign data_word[i] = entry_word;
+    assign data_last[i] = entry_last;
   end
 
   always_ff @(posedge clk) begin
@@ -278,17 +355,30 @@ module wme_writeback
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      response_pointer <= 5'd0;
-      written_pictures <= 4'd0;
       write_error <= 1'b0;
     end else begin
       write_error <= response_retire & response_error;
-      if (response_retire) begin
-        response_pointer <= response_pointer + 5'd1;
-        if (queue_last[response_pointer[3:0]]) begin
-          written_pictures <= written_pictures + 4'd1;
-        end
-      end
+    end
+  end
+
+  logic response_clock;
+
+  wme_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_retire | rst),
+    .test_enable(scan_en),
+    .gclk(response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_pointer <= rst ? 5'd0 : response_pointer + 5'd1;
+  end
+
+  always_ff @(posedge response_clock) begin
+    if (rst) begin
+      written_pictures <= 4'd0;
+    end else if (queue_last[response_pointer[3:0]]) begin
+      written_pictures <= written_pictures + 4'd1;
     end
   end
 

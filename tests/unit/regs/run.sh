@@ -12,7 +12,7 @@ python3 tests/unit/regs/make_cases.py --seed 1 --output tests/cases/regs/sequenc
 
 verilator --binary --timing -Wno-fatal -j 2 --timescale 1ps/1ps --top-module tb \
   -Mdir "$build" -o tb_wme_regs \
-  rtl/wme_pkg.sv rtl/wme_sync.sv rtl/wme_reset_sync.sv rtl/wme_regs.sv \
+  rtl/wme_pkg.sv rtl/wme_sync.sv rtl/wme_reset_sync.sv rtl/wme_clock_gate.sv sim/ICGx2_ASAP7_75t_L.sv rtl/wme_regs.sv \
   tests/unit/regs/tb_wme_regs.sv > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 
 failed=0

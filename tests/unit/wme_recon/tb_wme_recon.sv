@@ -97,6 +97,7 @@ module tb;
     .clk(clk),
     .rst(rst),
     .run(run),
+    .scan_en(1'b0),
     .reset_n_async(1'b1),
     .diff_base(diff_base),
     .session_stride(session_stride),
