@@ -68,7 +68,8 @@ check-gating:
 	@echo "layout $(TARGETS_DEF)"
 	@$(call run_layout_script,scripts/clock_gating.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/clock_gating.log)
 
-# the same layout with one quantizer register taken off its gate onto the clk port must fail
+# the same layout with one quantizer register taken off its gate onto the clk port must fail, and so
+# must one with the test enable of the block counter's gate unconnected
 check-gating-bad:
 	@mkdir -p $(TARGETS_DIR)
 	register=$$(grep -o -m1 'u_quant\.lookup_scale[^ ]*' $(TARGETS_DEF)) && test -n "$$register" && \
@@ -77,13 +78,21 @@ check-gating-bad:
 	@if ( $(call run_layout_script,scripts/clock_gating.tcl,$(TARGETS_DIR)/wme_bad_gating.def,$(TARGETS_DIR)/clock_gating_bad.log) ) > /dev/null; \
   then echo "the check passed a layout with an ungated quantizer register"; exit 1; \
   else echo "the check failed the bad layout, as it must"; fi
+	perl -pe 's/\( u_regs\.u_count_gate\.u_cell SE \)//' $(TARGETS_DEF) > $(TARGETS_DIR)/wme_bad_test_enable.def
+	@! cmp -s $(TARGETS_DEF) $(TARGETS_DIR)/wme_bad_test_enable.def || { echo "the bad layout equals the layout"; exit 1; }
+	@if ( $(call run_layout_script,scripts/clock_gating.tcl,$(TARGETS_DIR)/wme_bad_test_enable.def,$(TARGETS_DIR)/clock_gating_bad_test_enable.log) ) > /dev/null; \
+  then echo "the check passed a layout with a gate's test enable unconnected"; exit 1; \
+  elif grep -q "^FAIL  the test enable of u_regs.u_count_gate.u_cell" $(TARGETS_DIR)/clock_gating_bad_test_enable.log; \
+  then echo "the check failed the unconnected test enable, as it must"; \
+  else echo "the check failed, but not on the test enable"; exit 1; fi
 
 check-stall:
 	@mkdir -p $(TARGETS_DIR)
 	@echo "layout $(TARGETS_DEF)"
 	@CHECK_SPEF=$(STALL_SPEF) $(call run_layout_script,scripts/stall_timing.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/stall.log)
 
-# the functional constraints with a two-cycle path from a stall register must fail
+# the functional constraints with a two-cycle path from a stall register must fail, and so must
+# those with two cycles into the enable of the block counter's clock gate
 check-stall-bad:
 	@mkdir -p $(TARGETS_DIR)
 	cp $(SDC_FUNC) $(TARGETS_DIR)/wme_func_bad.sdc
@@ -92,3 +101,10 @@ check-stall-bad:
   $(call run_layout_script,scripts/stall_timing.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/stall_bad.log) ) > /dev/null; \
   then echo "the check passed a two-cycle stall path"; exit 1; \
   else echo "the check failed the two-cycle stall path, as it must"; fi
+	cp $(SDC_FUNC) $(TARGETS_DIR)/wme_func_bad_gate.sdc
+	echo 'set_multicycle_path 2 -setup -to [get_pins u_regs.u_count_gate.u_cell/ENA]' >> $(TARGETS_DIR)/wme_func_bad_gate.sdc
+	@if ( SDC_FUNC=$(TARGETS_DIR)/wme_func_bad_gate.sdc CHECK_SPEF=$(STALL_SPEF) \
+  $(call run_layout_script,scripts/stall_timing.tcl,$(TARGETS_DEF),$(TARGETS_DIR)/stall_bad_gate.log) ) > /dev/null; \
+  then echo "the check passed a two-cycle clock-gate enable"; exit 1; \
+  elif grep -q "^FAIL  gate enables" $(TARGETS_DIR)/stall_bad_gate.log; then echo "the check failed the two-cycle clock-gate enable, as it must"; \
+  else echo "the check failed, but not on the clock-gate enables"; exit 1; fi

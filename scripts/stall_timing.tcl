@@ -1,4 +1,5 @@
-# Setup at SS from the stall and broadcast registers to every load, on a routed layout
+# Setup at SS from the stall and broadcast registers to every load, and into every clock gate's
+# enable, on a routed layout
 # It runs in openroad from the repository root on the DEF that CHECK_DEF names, with the SPEF that
 # CHECK_SPEF names or else the layout's own extraction, and exits 1 when a path fails, is not
 # timed in one clk cycle, or a register or load class is missing.
@@ -68,7 +69,9 @@ proc location {pin} {
 
 # Each path must be required at the next clk edge: the required time, less the capture clock's delay,
 # plus the setup time and the 28 ps uncertainty, is one period up to the pessimism removal. A
-# multicycle path would add periods, and a delay bound would be a path delay.
+# multicycle path would add periods, and a delay bound would be a path delay. The pessimism removal
+# grows with the clock path that launch and capture share: a register that feeds itself behind a
+# data gate shares about 365 ps at SS and got 51.7 ps back, so a quarter period is allowed for it.
 set setup_uncertainty 28.0
 proc one_cycle {path_end} {
   set required [sta::time_sta_ui [$path_end data_required_time]]
@@ -76,7 +79,7 @@ proc one_cycle {path_end} {
   set margin [sta::time_sta_ui [$path_end margin]]
   set edge [expr {$required - $clock_delay + $margin + $::setup_uncertainty}]
   expr {([$path_end is_check] || [$path_end is_gated_clock] || [$path_end is_output_delay]) && ![$path_end is_path_delay]
-    && $edge >= $::period - 1.0 && $edge < $::period + 50.0}
+    && $edge >= $::period - 1.0 && $edge < 1.25 * $::period}
 }
 
 foreach {group patterns} $groups {
@@ -122,6 +125,29 @@ foreach {group patterns} $groups {
     lassign $entry key slack name x y
     puts [format "      far %-4s endpoint at (%5.1f, %5.1f) um, slack %7.1f ps: %s" $side $x $y $slack $name]
   }
+}
+
+# every clock gate's enable, from any start, in one clk cycle
+set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
+set gate_enables [get_pins -of_objects $gate_cells -filter "name == ENA"]
+set gate_faults 0
+set gate_worst {}
+set gate_reached {}
+foreach path_end [find_timing_paths -to $gate_enables -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  dict set gate_reached [get_full_name $pin] 1
+  if {![one_cycle $path_end]} { incr gate_faults; puts "  not a one-cycle path: [get_full_name $pin]"; continue }
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {$gate_worst eq "" || $slack < [lindex $gate_worst 0]} { set gate_worst [list $slack [get_full_name $pin]] }
+}
+foreach pin $gate_enables {
+  if {![dict exists $gate_reached [get_full_name $pin]]} { incr gate_faults; puts "  no timed path to [get_full_name $pin]" }
+}
+result "gate enables" [expr {[llength $gate_enables] > 0 && $gate_faults == 0}] \
+  "[llength $gate_enables] clock gates, $gate_faults not timed in one cycle"
+if {$gate_worst ne ""} {
+  lassign $gate_worst slack name
+  result "  clock-gate enable" [expr {$slack >= 0}] [format "worst setup slack %7.1f ps at %s" $slack $name]
 }
 
 # the stall must reach both kinds of enable
