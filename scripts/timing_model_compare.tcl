@@ -18,8 +18,9 @@ proc read_table {path} {
     if {$line eq ""} continue
     switch -- [lindex $line 0] {
       port {
-        lassign $line - name direction setup hold bound
-        dict set table port $name [list $direction $setup $hold $bound]
+        if {[llength $line] != 6} { error "unread line in $path: $line" }
+        lassign $line - name direction setup hold check
+        dict set table port $name [list $direction $setup $hold $check]
       }
       reference { dict set table reference [lindex $line 1] [lrange $line 2 end] }
       insertion { dict set table insertion [lindex $line 1] [lindex $line 2] [lrange $line 3 end] }
@@ -64,7 +65,10 @@ set flat [dict create ss [read_table $folder/flat_ss.tsv] ff [read_table $folder
 set model [dict create ss [read_table $folder/model_ss.tsv] ff [read_table $folder/model_ff.tsv]]
 set libs [dict create ss $ss_lib ff $ff_lib]
 
-# ports: setup at SS, hold at FF
+# Ports: setup at SS, hold at FF. A set_max_delay -ignore_clock_latency bound leaves the block's
+# clock insertion out, but a Liberty check arc holds it, so the model cannot show the bounded paths as
+# the constraints bound them. Setup is therefore compared on the paths that end on a check, and a
+# port whose worst setup path on either side ends on a bound is listed with both sides' worst slack.
 set bounded {}
 foreach {corner check column} {ss setup 1 ff hold 2} {
   set flat_ports [dict get $flat $corner port]
@@ -73,17 +77,26 @@ foreach {corner check column} {ss setup 1 ff hold 2} {
   set differences {}
   dict for {name row} $flat_ports {
     if {![dict exists $model_ports $name]} { fail "$name is missing from the model's context"; continue }
+    set model_row [dict get $model_ports $name]
+    if {$check eq "setup"} {
+      set on_bound 0
+      foreach side_row [list $row $model_row] {
+        lassign $side_row - worst - on_check
+        if {$worst ne "none" && ($on_check eq "none" || $worst < $on_check)} { set on_bound 1 }
+      }
+      if {$on_bound} {
+        set flat_worst [lindex $row 1]
+        set model_worst [lindex $model_row 1]
+        lappend bounded [format "%-16s %8s %8s %8s" $name $flat_worst $model_worst \
+          [expr {$flat_worst eq "none" || $model_worst eq "none" ? "-" : [format %.2f [expr {$model_worst - $flat_worst}]]}]]
+      }
+      set column 3
+    }
     set flat_slack [lindex $row $column]
-    set model_slack [lindex [dict get $model_ports $name] $column]
+    set model_slack [lindex $model_row $column]
     if {$flat_slack eq "none" && $model_slack eq "none"} continue
     if {$flat_slack eq "none" || $model_slack eq "none"} {
       fail [format "%-16s %s at %s: flat %s, model %s" $name $check $corner $flat_slack $model_slack]
-      continue
-    }
-    # A set_max_delay -ignore_clock_latency bound leaves the block's clock insertion out, but a
-    # Liberty check arc holds it, so the model cannot show these paths as the constraints bound them.
-    if {$check eq "setup" && [lindex [dict get $model_ports $name] 3] eq "max_delay"} {
-      lappend bounded [format "%-16s %8.2f %8.2f %8.2f" $name $flat_slack $model_slack [expr {$model_slack - $flat_slack}]]
       continue
     }
     incr compared
@@ -98,8 +111,8 @@ foreach {corner check column} {ss setup 1 ff hold 2} {
     $compared [lindex $differences [expr {[llength $differences] / 2}]] [lindex $differences end] $tolerance \
     [llength [lmap d $differences { if {$d > $tolerance} continue; set d }]]]
 }
-puts "\nsetup at SS on set_max_delay -ignore_clock_latency bounds, listed and not compared, since the"
-puts "model's arcs hold the clock insertion that these bounds leave out"
+puts "\nsetup at SS of the ports whose worst path ends on a set_max_delay -ignore_clock_latency bound,"
+puts "listed and not compared, since the model's arcs hold the clock insertion that these bounds leave out"
 puts [format "%-16s %8s %8s %8s" port flat model model-flat]
 foreach line $bounded { puts $line }
 

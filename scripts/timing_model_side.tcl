@@ -101,35 +101,69 @@ if {$side eq "flat"} {
   set_propagated_clock [all_clocks]
 }
 
-# Each port: the worst setup and hold slack of the paths through it, "none" where it has none, and
-# whether the worst setup path ends on a set_max_delay bound rather than a check. The flat side reads
-# the ports' slack, which takes a few minutes where a path search for each port would take twenty.
-# The small context searches the paths, since a port without any reads a slack there.
-set out [open $::env(MODEL_OUT) w]
+# Each port: the worst setup and hold slack of the paths through it, and the worst setup slack of
+# the paths that end on a check rather than on a set_max_delay bound, "none" where there are no such
+# paths. The flat side reads the ports' slack, which takes a few minutes where a path search for each
+# port would take twenty, and reads the setup slack again with the bounded paths made false. The
+# small context searches the paths, one for each path group, since a port without any reads a slack
+# there.
+proc port_slack {port delay} {
+  set slack [get_property $port slack_$delay]
+  expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.2f $slack] : "none"}
+}
+
+set rows {}
+set row_ports {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $clocks} continue
+  lappend row_ports $port
   set row [list port $name [get_property $port direction]]
-  set bound check
-  foreach delay {max min} {
-    if {$side eq "flat"} {
-      set slack [get_property $port slack_$delay]
-      set worst [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.2f $slack] : "none"}]
-    } else {
-      set worst none
+  if {$side eq "flat"} {
+    lappend row [port_slack $port max] [port_slack $port min]
+  } else {
+    set worst [dict create max none min none check none]
+    foreach delay {max min} {
       foreach end [find_timing_paths -through $port -path_delay $delay -group_path_count 1] {
         if {[$end is_unconstrained]} continue
         set slack [format %.2f [expr {[$end slack] * 1e12}]]
-        if {$worst eq "none" || $slack < $worst} {
-          set worst $slack
-          if {$delay eq "max"} { set bound [expr {[$end is_path_delay] ? "max_delay" : "check"}] }
+        set keys [expr {$delay eq "max" && ![$end is_path_delay] ? {max check} : $delay}]
+        foreach key $keys {
+          if {[dict get $worst $key] eq "none" || $slack < [dict get $worst $key]} { dict set worst $key $slack }
         }
       }
     }
-    lappend row $worst
+    lappend row [dict get $worst max] [dict get $worst min] [dict get $worst check]
   }
-  puts $out [linsert $row end $bound]
+  lappend rows $row
 }
+
+if {$side eq "flat"} {
+  set text [read [set in [open $::env(SDC_FUNC)]]][close $in]
+  set bounds 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*set_max_delay\s} $line]} continue
+    if {![regexp {^\s*set_max_delay\s+[-\d.]+\s+(-ignore_clock_latency\s+)?(-(from|to|through)\s.*)$} $line -> - targets]} {
+      error "a delay bound the check cannot read: $line"
+    }
+    eval set_false_path -setup $targets
+    incr bounds
+  }
+  if {!$bounds} { error "no set_max_delay bound read from $::env(SDC_FUNC)" }
+  # A port without constrained paths reads a slack again once the bounds are false paths, so it
+  # keeps none, and a port whose check paths read worse than all its paths did is an error.
+  set rows [lmap row $rows port $row_ports {
+    set worst [lindex $row 3]
+    set on_check [expr {$worst eq "none" ? "none" : [port_slack $port max]}]
+    if {$on_check ne "none" && $on_check < $worst - 0.01} {
+      error "[get_full_name $port] reads $on_check ps on its check paths, below its worst path's $worst ps"
+    }
+    linsert $row end $on_check
+  }]
+}
+
+set out [open $::env(MODEL_OUT) w]
+foreach row $rows { puts $out $row }
 
 # Each clock: the budgets' reference arrival and the earliest and latest arrival at the registers'
 # clock pins, with the derates and without (flat side), or the arrival and slew at the instance's
