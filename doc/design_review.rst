@@ -15,7 +15,14 @@ by a reviewer who had only the requirements, the plan and the change. Row 25
 is the release 1.2 change to the register crossing, and rows 26 to 29 come
 from a fifth reading, of that change, by a reviewer who had only the
 requirements, the interface document's register and reset sections and the
-change, and who worked the crossing through in simulation of its own.
+change, and who worked the crossing through in simulation of its own. Row 30
+is the release 1.3 change, which gates the stream stages, the AXI units and
+the ``clk`` side of the register file on their own load conditions, and rows 31
+to 36 come from a sixth reading, of that change before its RTL, by a reviewer
+who had only the requirements, the specification's pipeline, stall and clock
+gating sections, the interface document's stream section and the proposed
+enables. That review's own notes were not kept, so the severities of rows 31
+to 36 were given again when the rows were written, from the failing case.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +361,79 @@ change, and who worked the crossing through in simulation of its own.
      - The comments at ``clk_down`` and at the raise give the reason the
        split is safe. No logic change.
      - not tested in the project; the reviewer's forced splits
+   * - 30
+     - 6
+     - On the reference workload 20,512 of the 26,677 registers see every
+       clock edge, because the stage gates of the stream units open on the
+       stall alone, which the workload never asserts, and the AXI units and
+       the register file have no gate, while the stream is idle in about 31%
+       of the cycles.
+     - medium
+     - Each stream stage loads through a gate that opens when the data
+       entering it is valid and the stream is not stalled, the AXI units gate
+       on their beats and the ``clk`` side of the register file on its
+       accesses (specification, Power at the workload). 267 gates, 214 of
+       them new, every one behind the clock-gate wrapper.
+     - power check and ``power-table``, ``check-gating``, ``check-stall``
+   * - 31
+     - 6
+     - A gate on the port registers moves their clock pins off the mean
+       arrival of the free clock, so the parser, re-encoder and AXI port
+       registers would leave the 30 ps port skew window.
+     - medium
+     - The port registers keep the free clock, and ``check-gating`` lists
+       them as groups that see every edge, with that reason.
+     - sign-off port skew, ``check-targets`` (port skew), ``check-gating``
+   * - 32
+     - 6
+     - The gating check knew only the stall-gated groups, so a register that
+       lost its data gate, or a new control register on the free clock, would
+       have passed unnoticed.
+     - low
+     - ``check-gating`` counts every register on the free clock or behind a
+       gate whose enable is a stall register alone, and fails when one fits
+       no named group with a reason. Its bad input adds a gate whose test
+       enable is not ``scan_en``.
+     - ``check-gating``, ``check-gating-bad``
+   * - 33
+     - 6
+     - About 1,700 bits are copied from one gated group into another, and
+       each such path now starts and ends on leaves of different gates, whose
+       clock arrivals differ. Hold repair must then buffer them.
+     - low
+     - No logic change. ``report-hold-buffers`` gives the hold cells by class
+       against release 1.2's 3,251, and the run record gives the cause of the
+       growth.
+     - ``report-hold-buffers``, hold at FF in ``func`` and ``shift``
+   * - 34
+     - 6
+     - The proposal's register counts and shares were wrong in several units
+       (the interpolator's history at 1,111 bits, the intra unit's next block
+       at about 110, the window's held word behind a gate open 20% of the
+       cycles, the strength unit's refusals), so its saving could not be
+       judged from them.
+     - low
+     - The counts were taken from the synthesized netlist, and the
+       specification gives the power table by unit from the routed layout's
+       power check in place of the estimates.
+     - ``power-table``
+   * - 35
+     - 6
+     - ``wme_writeback`` had no ``scan_en`` port, so a gate inside it would
+       have had its test enable tied low, and its registers would not shift
+       in scan mode.
+     - medium
+     - The unit takes ``scan_en`` from the top, and ``check-gating`` fails
+       any gate whose test enable does not come from the ``scan_en`` port.
+     - ``check-gating``, ``scan-shift``
+   * - 36
+     - 6
+     - An enable that opens in more cycles than the stage loads (valid or
+       stall, in place of valid and not stall) leaves every output equal, so
+       no test could tell it from the design, and the mutant that forces it
+       would survive.
+     - low
+     - Each gate's enable is the stage's exact load condition and the hold
+       multiplexers behind it are removed, so a stage loads only through its
+       gate and a wrong enable changes the data.
+     - mutants on the RTL (93.3%, three survivors listed in the README)

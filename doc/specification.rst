@@ -628,9 +628,12 @@ qualifies the output handshake, and the other four are the stall registers, one
 for each floorplan region (``run_parser``, ``run_nw``, ``run_se``,
 ``run_sw``). When a stall register is 0, every pipeline register, transpose buffer and SRAM enable
 in its region holds on that edge, with no skid buffer. The stall reaches the
-pipeline as clock-gate enables, one gate for each stage group. Free-running
-parts (the AXI sides of fetch and write-back, and the registers) qualify every
-transfer with a gated neighbour by the stall.
+pipeline as clock-gate enables, one gate for each stage group, whose enable is
+the stage's own load condition: the data entering it is valid and its region's
+stall register is 1. Registers that must see every edge (the port registers,
+valid bits, pointers and counters that ``check-gating`` lists with their
+reasons) stay on the free clock and qualify every transfer by the stall. Each
+gate's enable, like the stall itself, must reach the gate in one cycle.
 
 Each stall register loads ``enc_ready | rst``, so the pipeline runs while the
 synchronous reset is asserted even if the re-encoder holds its ready low. The
@@ -780,8 +783,9 @@ clocked ahead of the registers around them (about 20 to 40 ps at FF on the
 tree's estimates in run sg4). Their inputs need 50 ps of hold, which took
 1,148 hold buffers on their address and data pins while they were clocked with
 their leaf, and their input paths have over 100 ps of setup slack to give.
-Their read data leave earlier by the same amount. The wrapper's held word stays
-on the free clock, since it loads in the cycle after a read.
+Their read data leave earlier by the same amount. The wrapper's held word loads
+in the cycle after a read, so it sits behind a gate of its own whose enable is
+the wrapper's read flag (``read_pending``), which stays on the free clock.
 
 Timing margins
 --------------
@@ -1193,10 +1197,116 @@ which answers the first cause. It draws 92.9 mW on the same workload (run
 release-1.1), with 12.5 mW in the SRAMs' own model, against a target of
 96.6 mW, 10% below release 1.0. The same release repairs hold on the routed
 layout only where it misses the margin, which took the hold cells from 8,149
-to 3,244 (0.11 mW). Gating the stream stages on their valid data
-would answer the second. It is not done, because it changes the enable of
-every stage. The stream is idle in about 31% of the cycles, which bounds that
-saving at roughly 8 mW for the registers, with a little more in the tree.
+to 3,244 (0.11 mW). Release 1.2 draws the same 92.9 mW (run release-1.2).
+
+Release 1.3 answers the second cause. Every stream stage loads through a gate
+whose enable is its own load condition (Stall and broadcast), the AXI read and
+write units gate on their beats, the ``clk`` side of the register file on its
+accesses, and each SRAM wrapper's held word on its read flag. That takes 267
+clock gates, 214 of them new, and removes the hold multiplexers that the
+enables replace. No register is added, so the registers stay at 26,677. The
+stream was idle in about 31% of the cycles, which bounded the saving at
+roughly 8 mW for the registers, but the gates also close while a stage's data
+is not valid inside a busy block, and the clock tree below each closed gate
+stops too. On the gated layout (run stream-gates, commit 4085bb1) the same
+check reads 62.6 mW, against the target of at most 86.0 mW:
+
+.. list-table:: Release 1.2 and release 1.3 by group (runs release-1.1 and stream-gates)
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Group
+     - Release 1.2, mW
+     - Release 1.3, mW
+   * - SRAM macros, the kit's model
+     - 12.5
+     - 12.4
+   * - SRAM macros, 3 mW each added by the specification
+     - 24.0
+     - 24.0
+   * - registers (sequential)
+     - 33.0
+     - 12.8
+   * - clock tree and gates
+     - 14.5
+     - 5.3
+   * - logic (combinational)
+     - 9.0
+     - 8.0
+   * - of all the above, leakage
+     - 1.2
+     - 1.2
+
+The release 1.2 split is release 1.1's (run release-1.1), because release 1.2
+added one register and 18 cells to that layout and drew the same total.
+
+.. list-table:: Release 1.3 by unit, the largest (run stream-gates)
+   :header-rows: 1
+   :widths: 30 15 20 20 15
+
+   * - Unit or class
+     - Registers
+     - At the full clock rate, release 1.2
+     - At the full clock rate, release 1.3
+     - mW
+   * - ``u_window`` (4 SRAMs)
+     - 2,594
+     - 2,594
+     - 118
+     - 6.9
+   * - unnamed logic of the flat netlist
+     - 0
+     - 0
+     - 0
+     - 6.5
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 5.0
+   * - ``u_ingress`` (coefficient delay)
+     - 838
+     - 838
+     - 135
+     - 4.5
+   * - ``u_recon`` (2 SRAMs)
+     - 2,526
+     - 2,526
+     - 11
+     - 3.0
+   * - ``u_interp``
+     - 3,561
+     - 3,561
+     - 10
+     - 2.8
+   * - ``u_merge``
+     - 2,967
+     - 2,967
+     - 144
+     - 1.1
+   * - ``u_fetch``
+     - 2,169
+     - 2,169
+     - 267
+     - 0.6
+
+The release 1.2 column counts every register of a unit that release 1.0's table
+gives at the full rate. Those units gated no register on data before release
+1.3, and release 1.1 and 1.2 changed only the SRAM clocks and the ``hclk`` side.
+In release 1.3, 1,009 registers clock within 0.1% of their port's rate on the
+workload. ``check-gating`` finds 959 that see every edge by structure (522 on
+the free clock, 437 behind nine gates on a stall register alone) and gives each
+group its reason: synchronizers, the reset pipeline, the stall registers, the
+``hclk`` side, the port registers, which keep the free clock to stay within
+30 ps of the mean arrival, and the valid bits, pointers and counters that other
+units clear in any cycle.
+
+What the change adds stays within the bars that release 1.2's figures set.
+Registers stay at 26,677. Cell area falls from 19,487 to 17,725 um2 against a
+bar of 19,700 um2 (19,487 and about 1% for gates and enables), because the
+removed hold multiplexers outweigh the 214 gates. The hold cells rise from
+3,251 to 6,072 (383 um2, 0.14 mW), because about 1,700 bits now pass between
+leaves of different gates, whose clock arrivals differ (run stream-gates).
 
 ECO for release 1.2
 ===================
