@@ -38,6 +38,15 @@ from its tag: in a clean clone of tag release-1.2 with `build/` linked to an
 empty cache folder, `make signoff THREADS=4` builds release 1.1's layout, the
 ECO on it and its package in `build/wme_eco`.
 
+**Release 1.3 is not made yet.** Main now gates every stream stage, the AXI
+units, the `clk` side of the register file and the SRAM wrappers' held words
+on their own load conditions (267 clock gates). Its layout, from synthesis on
+the same floorplan and pins, draws 62.6 mW on the reference workload against
+the goal of at most 86.0 mW, with setup +34.8 ps at SS, hold +10.2 ps at FF,
+17,725 um2 of cells and 6,072 hold cells (run stream-gates, commit 4085bb1).
+Only part of the sign-off command has run on it, and the `--release` run of a
+clean clone has not, so the table below still gives release 1.2.
+
 **Release 1.1 is commit 250d095** (tag release-1.1, run record release-1.1).
 It clocks each SRAM only in the cycles that read or write it, which took the
 power on the reference workload from 107.4 mW to 92.9 mW. **Release 1.0 is
@@ -47,15 +56,15 @@ folder, and run `make THREADS=4 route gds views handoff` and `make signoff`.
 
 ## Power
 
-| Group | Release 1.0 (run release-1.0, 670f9ec) | Release 1.1 (run release-1.1, 250d095) |
-|---|---|---|
-| Total, reference workload, TT | 107.4 mW | 92.9 mW (target at most 96.6) |
-| SRAMs, the kit's model | 26.8 mW | 12.5 mW |
-| SRAMs, 3 mW each by the specification | 24.0 mW | 24.0 mW |
-| Registers (sequential) | 32.9 mW | 33.0 mW |
-| Clock tree and gates | 14.5 mW | 14.5 mW |
-| Logic (combinational) | 9.2 mW | 9.0 mW |
-| Of all the above, leakage | 1.2 mW | 1.2 mW |
+| Group | Release 1.0 (run release-1.0, 670f9ec) | Release 1.1 (run release-1.1, 250d095) | Gated stages (run stream-gates, 4085bb1) |
+|---|---|---|---|
+| Total, reference workload, TT | 107.4 mW | 92.9 mW (target at most 96.6) | 62.6 mW (goal at most 86.0) |
+| SRAMs, the kit's model | 26.8 mW | 12.5 mW | 12.4 mW |
+| SRAMs, 3 mW each by the specification | 24.0 mW | 24.0 mW | 24.0 mW |
+| Registers (sequential) | 32.9 mW | 33.0 mW | 12.8 mW |
+| Clock tree and gates | 14.5 mW | 14.5 mW | 5.3 mW |
+| Logic (combinational) | 9.2 mW | 9.0 mW | 8.0 mW |
+| Of all the above, leakage | 1.2 mW | 1.2 mW | 1.2 mW |
 
 Release 1.2 draws 92.9 mW on the same workload (run release-1.2), with the same
 split: the change adds one register on `hclk` and 18 cells.
@@ -144,10 +153,15 @@ count. What release 1.2 leaves open:
   both resized cells went to ends of release 1.1 that lay at the stage's
   13.5 ps margin, not to the change (run record eco-power-up). The targets of
   the ECO allow for them.
-- 20,512 of the 26,677 registers still see every clock edge, because the stage
-  gates of the stream units open on the stall alone. Gating them on valid data
-  would save up to about 8 mW and is not done (specification, Power at the
-  workload).
+- In release 1.2, 20,512 of the 26,677 registers see every clock edge. Main
+  gates them on their data (62.6 mW, run stream-gates), but that layout has
+  not had the whole sign-off command nor a release run. On its RTL three
+  mutants survive the testbench (`wme_fetch.sv` line 64, `wme_window.sv` line
+  60, `wme_writeback.sv` line 341) and have no better test yet, and its hold
+  cells grew from 3,251 to 6,072 (cause in run record stream-gates).
+- On main, `scan_en` joins the ports whose worst setup path ends on a
+  `set_max_delay` bound (78.3 ps flat, 93.7 ps in the models), which the chip
+  must time against the netlist.
 - The plan's size of about 50,000 cells was an estimate; the design has 120,891
   cells routed (see below).
 
