@@ -26,8 +26,11 @@ HOLD_REPAIR_SETTINGS = tools/hold_repair.tcl
 export HOLD_REPAIR_SETTINGS
 stage_tool_settings_eco = $(HOLD_REPAIR_SETTINGS)
 
+# the frozen chain table, which only the scan_stitch stage reads
+stage_inputs_scan_stitch = flow/scan_frozen.txt
+
 $(BACKEND_STAGES:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: FORCE
-	$(call stamp,$(previous_$*) flow/$*.tcl $(stage_tool_settings_$*) $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER))
+	$(call stamp,$(previous_$*) flow/$*.tcl $(stage_tool_settings_$*) $(stage_inputs_$*) $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER))
 
 $(BACKEND_STAGES:%=$(BUILD_DIR)/%/wme.odb): $(BUILD_DIR)/%/wme.odb: $(STAMPS)/%.sha
 	@mkdir -p $(@D)

@@ -6,6 +6,9 @@ set sync_first_stage {\.stage1(\\?\[\d+\\?\])?\$}
 set clock_passing_cells {^(BUF|INV|HB|ICG)}
 set curve_order 7
 set scan_port_buffer BUFx2_ASAP7_75t_L
+# each chain's clock and scan_out polarity, kept from release 1.2's layout
+set scan_frozen_table flow/scan_frozen.txt
+set scan_polarity_inverter INVx2_ASAP7_75t_L
 
 # corners: SS for setup, FF for hold, each with both threshold flavours and the macros' typical views
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]

@@ -103,32 +103,112 @@ foreach clock {clk hclk} {
 set total [tcl::mathop::+ {*}[lmap {clock flops} $domains { llength $flops }]]
 
 # Every chain stays in one clock domain, so no chain needs a lock-up latch. The hclk registers
-# take their share of the chains, at least one, and the rest are cut into equal runs of the curve.
-set chains {}
+# take their share of the chains, at least one, and the rest are cut into runs of the curve.
 set hclk_flops [dict get $domains hclk]
 set hclk_chains [expr {max(1, round($scan_chains * [llength $hclk_flops] / double($total)))}]
-dict for {clock flops} $domains {
-  set count [expr {$clock eq "hclk" ? $hclk_chains : $scan_chains - $hclk_chains}]
-  set start 0
-  for {set i 0} {$i < $count} {incr i} {
-    set end [expr {($i + 1) * [llength $flops] / $count}]
-    lappend chains [list $clock [lrange $flops $start [expr {$end - 1}]]]
-    set start $end
+
+# Each chain keeps the clock and the scan_out polarity of the frozen chain table, so that a test
+# program written for one release shifts every later one: the chains of a clock take that clock's
+# ports, and their lengths are chosen odd or even for the polarity. Each flop inverts, so an even
+# length gives scan_out true. Where the count of a clock's flops leaves one chain of the wrong
+# parity, an inverter ahead of its scan_out buffer sets the polarity.
+set frozen {}
+foreach line [split [read [set in [open $scan_frozen_table]]][close $in] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {![regexp {^chain (\d+) (clk|hclk) (true|inverted)$} $line -> index clock polarity]} {
+    error "$scan_frozen_table: unread line '$line'"
   }
+  dict set frozen $index [list $clock $polarity]
+}
+if {[dict size $frozen] != $scan_chains} {
+  error "$scan_frozen_table lists [dict size $frozen] chains, not $scan_chains"
 }
 
-# chains take the scan ports in order of their mean x, the ports in order of position
+# ports of a clock in the frozen table, in order of position
+proc clock_ports {clock} {
+  set ports {}
+  dict for {index entry} $::frozen {
+    if {[lindex $entry 0] ne $clock} continue
+    lappend ports [list [[[$::block findBTerm scan_in\[$index\]] getBBox] xMin] $index]
+  }
+  lmap port [lsort -integer -index 0 $ports] { lindex $port 1 }
+}
+
 proc mean_x {flops} {
   set sum 0.0
   foreach inst $flops { set sum [expr {$sum + [lindex [$inst getLocation] 0]}] }
   expr {$sum / [llength $flops]}
 }
-set chains [lsort -real -index 0 [lmap chain $chains { list [mean_x [lindex $chain 1]] {*}$chain }]]
-set ports {}
-for {set i 0} {$i < $scan_chains} {incr i} {
-  lappend ports [list [[[$block findBTerm scan_in\[$i\]] getBBox] xMin] $i]
+
+# flops cut into runs of the given lengths, in curve order
+proc cut {flops lengths} {
+  set start 0
+  lmap length $lengths {
+    set run [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set run
+  }
 }
-set ports [lsort -integer -index 0 $ports]
+
+# Lengths that add up to total with each length's parity as asked (1 odd, 0 even), as equal as
+# that allows. Returns the lengths and the indices of the runs whose parity could not be met.
+proc parity_lengths {total parities} {
+  set count [llength $parities]
+  set base [expr {$total / $count}]
+  set lengths [lmap parity $parities { expr {$base % 2 == $parity ? $base : $base + 1} }]
+  set left [expr {$total - [tcl::mathop::+ {*}$lengths]}]
+  for {set i 0} {abs($left) >= 2} {set i [expr {($i + 1) % $count}]} {
+    set step [expr {$left > 0 ? 2 : -2}]
+    lset lengths $i [expr {[lindex $lengths $i] + $step}]
+    incr left [expr {-$step}]
+  }
+  set missed {}
+  if {$left} {
+    lset lengths end [expr {[lindex $lengths end] + $left}]
+    lappend missed [expr {$count - 1}]
+  }
+  list $lengths $missed
+}
+
+# Runs of a clock's flops with their ports: equal runs first, then lengths for the polarity of the
+# ports that the runs take by mean x, until each port stays with its run. Each chain is returned as
+# its port, clock, flops and whether it needs the polarity inverter.
+proc assign_chains {clock flops} {
+  set ports [clock_ports $clock]
+  set count [llength $ports]
+  set total [llength $flops]
+  set lengths {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend lengths [expr {($i + 1) * $total / $count - $i * $total / $count}]
+  }
+  set taken {}
+  set inverted {}
+  for {set round 0} {$round < 4} {incr round} {
+    set runs [cut $flops $lengths]
+    set order [lsort -real -indices [lmap run $runs { mean_x $run }]]
+    set by_run {}
+    foreach run_index $order port $ports { dict set by_run $run_index $port }
+    set assigned {}
+    for {set i 0} {$i < $count} {incr i} { lappend assigned [dict get $by_run $i] }
+    if {$assigned eq $taken} {
+      return [lmap run $runs port $assigned { list $port $clock $run [expr {$port in $inverted}] }]
+    }
+    set taken $assigned
+    set parities [lmap port $assigned { expr {[lindex [dict get $::frozen $port] 1] eq "inverted"} }]
+    lassign [parity_lengths $total $parities] lengths missed
+    set inverted [lmap i $missed { lindex $assigned $i }]
+  }
+  error "the $clock chains change ports with their lengths"
+}
+
+set chains {}
+foreach {clock flops} $domains {
+  set expected [expr {$clock eq "hclk" ? $hclk_chains : $scan_chains - $hclk_chains}]
+  if {[llength [clock_ports $clock]] != $expected} {
+    error "$scan_frozen_table gives $clock [llength [clock_ports $clock]] chains, and its flops take $expected"
+  }
+  lappend chains {*}[assign_chains $clock $flops]
+}
 
 # net on a flop's QN, made where the output had no load
 proc output_net {inst} {
@@ -141,11 +221,11 @@ proc output_net {inst} {
   return $net
 }
 
-# stitch: scan_in, SI to QN along the chain, the last QN to the buffer of scan_out
+# stitch: scan_in, SI to QN along the chain, the last QN to the buffer of scan_out, through the
+# polarity inverter where the chain has one
 set stitched {}
-foreach chain $chains port $ports {
-  lassign $chain mean clock flops
-  set index [lindex $port 1]
+foreach chain $chains {
+  lassign $chain index clock flops inverter
   set previous [[$block findBTerm scan_in\[$index\]] getNet]
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
@@ -162,11 +242,19 @@ foreach chain $chains port $ports {
   }
   set buffer_input [[$driver getInst] findITerm A]
   $buffer_input disconnect
+  if {$inverter} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $scan_polarity_inverter] scan_polarity_$index]
+    $cell setLocation {*}[[$driver getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_polarity_net_$index]
+    [$cell findITerm Y] connect $previous
+  }
   $buffer_input connect $previous
 
   insert_buffer -net scan_in\[$index\] -buffer_cell $scan_port_buffer \
     -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
-  lappend stitched [list $index $clock $flops]
+  lappend stitched [list $index $clock $flops $inverter]
 }
 
 # The synchronizer first stages take their own D as scan input, so they behave alike with scan_en
@@ -222,17 +310,21 @@ proc source_of {net} {
 
 set faults 0
 foreach chain $stitched {
-  lassign $chain index clock flops
+  lassign $chain index clock flops inverter
   set expected [lreverse [concat [list scan_in\[$index\]] [lmap inst $flops { $inst getName }]]]
   set net [[$block findBTerm scan_out\[$index\]] getNet]
+  # scan_out to the last flop passes the polarity inverter where there is one; each link between
+  # flops, and scan_in to the first flop, passes an even count of inverters
+  set parity $inverter
   foreach name $expected {
     lassign [source_of $net] found inversions
-    if {$found ne $name || $inversions % 2} {
+    if {$found ne $name || $inversions % 2 != $parity} {
       puts "chain $index: expected $name, found $found after $inversions inversions"
       incr faults
       break
     }
     if {$found eq "scan_in\[$index\]"} break
+    set parity 0
     set net [[[$block findInst $found] findITerm SI] getNet]
   }
 }
@@ -268,9 +360,11 @@ if {$faults} { error "scan chains do not trace from scan_out to scan_in" }
 file mkdir $build/scan_stitch
 set out [open $build/scan_stitch/chains.txt w]
 puts $out "# scan chains of $design, written by flow/scan_stitch.tcl"
-puts $out "# chain INDEX CLOCK LENGTH, then the flops from scan_in to scan_out; each flop inverts"
+puts $out "# chain INDEX CLOCK LENGTH, then the flops from scan_in to scan_out; each flop inverts,"
+puts $out "# and a chain that has a polarity inverter ahead of its scan_out buffer says so"
 foreach chain [lsort -integer -index 0 $stitched] {
-  lassign $chain index clock flops
+  lassign $chain index clock flops inverter
+  if {$inverter} { puts $out "# chain $index: polarity inverter scan_polarity_$index" }
   puts $out "chain $index $clock [llength $flops]"
   foreach inst $flops { puts $out [$inst getName] }
 }
