@@ -134,6 +134,8 @@ SCAN_DIR = $(BUILD_DIR)/scan_shift
 SCAN_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/wme.def) $(BUILD_DIR)/scan_stitch/wme.def)
 SCAN_CHAIN_LIST = $(BUILD_DIR)/scan_stitch/chains.txt
 SCAN_BENCH = tests/scan_shift/tb_scan_shift.sv
+# every chain keeps the clock and scan_out polarity of this table (empty: not compared)
+SCAN_FROZEN ?= flow/scan_frozen.txt
 
 # The netlist and the chain trace are made again on every run, so that a change of layout is never
 # missed, and take about ten seconds.
@@ -142,8 +144,18 @@ define scan_netlist
 @echo "layout $(SCAN_LAYOUT), chain list $(SCAN_CHAIN_LIST)"
 @SCAN_DEF=$(SCAN_LAYOUT) SCAN_NETLIST=$(SCAN_DIR)/wme.v $(PICTURE) tests/scan_shift/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || \
   { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
-python3 tests/scan_shift/chains.py $(SCAN_DIR)/wme.v $(SCAN_CHAIN_LIST) $(SCAN_DIR)/chains.args
+python3 tests/scan_shift/chains.py $(SCAN_DIR)/wme.v $(SCAN_CHAIN_LIST) $(SCAN_DIR)/chains.args $(if $(SCAN_FROZEN),--frozen $(SCAN_FROZEN))
 endef
+
+# The frozen chain table from a layout: make freeze-scan BUILD_DIR=... FREEZE_SCAN_FROM="..." names
+# the layout in the table's first line.
+FREEZE_SCAN_FROM ?= $(SCAN_LAYOUT)
+.PHONY: freeze-scan
+freeze-scan: SCAN_FROZEN =
+freeze-scan:
+	$(scan_netlist)
+	python3 tests/scan_shift/chains.py $(SCAN_DIR)/wme.v $(SCAN_CHAIN_LIST) $(SCAN_DIR)/chains.args \
+	  --write-frozen flow/scan_frozen.txt --source "$(FREEZE_SCAN_FROM)"
 
 scan-shift: $(CELL_MODELS)
 	$(scan_netlist)
@@ -151,9 +163,16 @@ scan-shift: $(CELL_MODELS)
 	@failed=0; $(call sim_run,$(SCAN_DIR)/shift.f,$(SIM_GATES) --top tb_scan_shift -f $(SCAN_DIR)/chains.args,$(SCAN_DIR)/shift.log,scan shift); \
 	  grep -E "^(chain|scan-shift)" $(SCAN_DIR)/shift.log; exit $$failed
 
-# The same netlist with one flop taken out of chain 5 must fail there, in the trace and in the shift.
+# The same netlist with one flop taken out of chain 5 must fail there, in the trace and in the shift,
+# and its trace must fail a frozen table in which chain 12 has the other polarity.
 scan-shift-bad: $(CELL_MODELS)
 	$(scan_netlist)
+	@sed -E '/^chain 12 /{s/ true$$/ flipped/; s/ inverted$$/ true/; s/ flipped$$/ inverted/}' $(SCAN_FROZEN) > $(SCAN_DIR)/frozen_bad.txt
+	@if python3 tests/scan_shift/chains.py $(SCAN_DIR)/wme.v $(SCAN_CHAIN_LIST) $(SCAN_DIR)/frozen_bad.args --frozen $(SCAN_DIR)/frozen_bad.txt > $(SCAN_DIR)/frozen_bad.log; \
+	  then echo "the trace passed a frozen table with chain 12's polarity turned"; exit 1; fi
+	@grep "^chain 12: .*the frozen table has" $(SCAN_DIR)/frozen_bad.log && \
+	  test $$(grep -c "the frozen table has" $(SCAN_DIR)/frozen_bad.log) = 1 || \
+	  { echo "the trace did not fail the turned frozen table on chain 12 alone"; exit 1; }
 	python3 tests/scan_shift/break_chain.py $(SCAN_DIR)/wme.v $(SCAN_CHAIN_LIST) $(SCAN_DIR)/wme_bad.v
 	@if python3 tests/scan_shift/chains.py $(SCAN_DIR)/wme_bad.v $(SCAN_CHAIN_LIST) $(SCAN_DIR)/bad.args > $(SCAN_DIR)/bad_trace.log; \
 	  then echo "the trace passed the bad netlist"; exit 1; fi
