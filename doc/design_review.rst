@@ -23,6 +23,8 @@ who had only the requirements, the specification's pipeline, stall and clock
 gating sections, the interface document's stream section and the proposed
 enables. That review's own notes were not kept, so the severities of rows 31
 to 36 were given again when the rows were written, from the failing case.
+Row 37 was found when the gated layout's scan chains were traced against
+release 1.2's before its release run.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +439,18 @@ to 36 were given again when the rows were written, from the failing case.
        multiplexers behind it are removed, so a stage loads only through its
        gate and a wrong enable changes the data.
      - mutants on the RTL (93.3%, three survivors listed in the README)
+   * - 37
+     - layout
+     - Scan stitching gave the chains their ports in order of their mean x, so
+       the new placement of the gated layout put the ``hclk`` chain on chain
+       10 in place of 12, and its chain lengths turned the polarity of chains
+       3, 4, 10 and 12 at ``scan_out``. A test program written for release
+       1.2 would have shifted the wrong domain and read four chains inverted.
+     - high
+     - Stitching takes each chain's clock and polarity from a table of
+       release 1.2's chains (``flow/scan_frozen.txt``, written by ``make
+       freeze-scan``): the ``clk`` chains get lengths of the polarity's
+       parity, and the ``hclk`` chain, whose 99 flops are odd, an inverter
+       ahead of its ``scan_out`` buffer. ``scan-shift`` compares every chain
+       with the table.
+     - ``scan-shift``, ``scan-shift-bad``

@@ -1237,8 +1237,9 @@ check reads 62.6 mW, against the target of at most 86.0 mW:
      - 1.2
      - 1.2
 
-The release 1.2 split is release 1.1's (run release-1.1), because release 1.2
-added one register and 18 cells to that layout and drew the same total.
+The release 1.2 split was measured on release 1.2 rebuilt from its tag (run
+release-1.2-rebuilt) and equals release 1.1's (run release-1.1) to 0.01 mW,
+because release 1.2 added one register and 18 cells to that layout.
 
 .. list-table:: Release 1.3 by unit, the largest (run stream-gates)
    :header-rows: 1
@@ -1290,8 +1291,11 @@ added one register and 18 cells to that layout and drew the same total.
      - 267
      - 0.6
 
-The release 1.2 column counts every register of a unit that release 1.0's table
-gives at the full rate. Those units gated no register on data before release
+The release 1.2 columns were measured on release 1.2 rebuilt from its tag (run
+release-1.2-rebuilt: the same final DEF as the release 1.2 run, and the power
+check read 92.932 mW again). There 20,513 registers clock within 0.1% of their
+port's rate, and each unit above had the same count at the full rate as in
+release 1.0's table, since those units gated no register on data before release
 1.3, and release 1.1 and 1.2 changed only the SRAM clocks and the ``hclk`` side.
 In release 1.3, 1,009 registers clock within 0.1% of their port's rate on the
 workload. ``check-gating`` finds 959 that see every edge by structure (522 on
