@@ -45,6 +45,13 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer (NONSEQ, SEQ) from IDLE and BUSY by HTRANS[1] alone"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_regs.*"]
+to = ["scan_out"]
+reason = "the last flop of the hclk scan chain drives its scan output, which only shift mode uses, where both clocks come from one tester source; the entry stands first, so that the AHB crossing's entries do not take this path when the last flop is one of their registers"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.acknowledge", "u_regs.clk_up"]
 reason = "the AHB crossing's four-phase request and acknowledge, and the flag that tells the hclk side the clk domain is up, each through a two-flop synchronizer"
@@ -74,13 +81,6 @@ modes = ["func"]
 from = ["rst_n"]
 to = ["u_ingress.par_ready_q", "u_merge.enc_valid"]
 reason = "par_ready and enc_valid come from port registers that clear at the first clk edge after rst_n falls, so the running parser and re-encoder see a clocked change; the synchronizer output that clears them asserts asynchronously, and its release is synchronous and timed"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_regs.*"]
-to = ["scan_out"]
-reason = "the last flop of the hclk scan chain drives its scan output, which only shift mode uses, where both clocks come from one tester source"
 
 [[rebuilt]]
 committed = "handoff/*.lef"
