@@ -1208,10 +1208,10 @@ enables replace. No register is added, so the registers stay at 26,677. The
 stream was idle in about 31% of the cycles, which bounded the saving at
 roughly 8 mW for the registers, but the gates also close while a stage's data
 is not valid inside a busy block, and the clock tree below each closed gate
-stops too. On the gated layout (run stream-gates, commit 4085bb1) the same
-check reads 62.6 mW, against the target of at most 86.0 mW:
+stops too. On the release 1.3 layout (run release-1.3) the same check reads
+62.7 mW, against the target of at most 86.0 mW:
 
-.. list-table:: Release 1.2 and release 1.3 by group (runs release-1.1 and stream-gates)
+.. list-table:: Release 1.2 and release 1.3 by group (runs release-1.2-rebuilt and release-1.3)
    :header-rows: 1
    :widths: 40 15 15
 
@@ -1226,13 +1226,13 @@ check reads 62.6 mW, against the target of at most 86.0 mW:
      - 24.0
    * - registers (sequential)
      - 33.0
-     - 12.8
+     - 12.9
    * - clock tree and gates
      - 14.5
-     - 5.3
+     - 5.4
    * - logic (combinational)
      - 9.0
-     - 8.0
+     - 8.1
    * - of all the above, leakage
      - 1.2
      - 1.2
@@ -1241,54 +1241,63 @@ The release 1.2 split was measured on release 1.2 rebuilt from its tag (run
 release-1.2-rebuilt) and equals release 1.1's (run release-1.1) to 0.01 mW,
 because release 1.2 added one register and 18 cells to that layout.
 
-.. list-table:: Release 1.3 by unit, the largest (run stream-gates)
+.. list-table:: Release 1.3 by unit, the largest (runs release-1.2-rebuilt and release-1.3)
    :header-rows: 1
-   :widths: 30 15 20 20 15
+   :widths: 30 12 16 16 13 13
 
    * - Unit or class
      - Registers
      - At the full clock rate, release 1.2
      - At the full clock rate, release 1.3
-     - mW
+     - Release 1.2, mW
+     - Release 1.3, mW
    * - ``u_window`` (4 SRAMs)
      - 2,594
      - 2,594
      - 118
+     - 9.4
      - 6.9
    * - unnamed logic of the flat netlist
      - 0
      - 0
      - 0
+     - 6.6
      - 6.5
    * - clock tree
      - 0
      - 0
      - 0
-     - 5.0
+     - 14.3
+     - 5.1
    * - ``u_ingress`` (coefficient delay)
      - 838
      - 838
      - 135
+     - 5.2
      - 4.5
    * - ``u_recon`` (2 SRAMs)
      - 2,526
      - 2,526
      - 11
+     - 5.6
      - 3.0
    * - ``u_interp``
      - 3,561
      - 3,561
      - 10
+     - 5.5
      - 2.8
    * - ``u_merge``
      - 2,967
      - 2,967
      - 144
+     - 3.9
      - 1.1
    * - ``u_fetch``
      - 2,169
      - 2,169
      - 267
+     - 2.9
      - 0.6
 
 The release 1.2 columns were measured on release 1.2 rebuilt from its tag (run
@@ -1309,8 +1318,9 @@ What the change adds stays within the bars that release 1.2's figures set.
 Registers stay at 26,677. Cell area falls from 19,487 to 17,725 um2 against a
 bar of 19,700 um2 (19,487 and about 1% for gates and enables), because the
 removed hold multiplexers outweigh the 214 gates. The hold cells rise from
-3,251 to 6,072 (383 um2, 0.14 mW), because about 1,700 bits now pass between
-leaves of different gates, whose clock arrivals differ (run stream-gates).
+3,251 to 5,593 (354 um2, 0.12 mW), because about 1,700 bits now pass between
+leaves of different gates, whose clock arrivals differ (run release-1.3; run
+record stream-gates gives the classes).
 
 ECO for release 1.2
 ===================
