@@ -11,41 +11,41 @@ L-shaped outline of 345.6 x 172.8 um less its northeast quarter.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wiring of the release 1.2 layout (run release-1.2);
+The picture shows the signal wiring of the release 1.3 layout (run release-1.3);
 `make route-picture` draws a layout's picture with `flow/route_picture.tcl`
-into `final/wme_small.png` of its build folder.
+into `final/wme_small.png` of its build folder, and `doc/layout.png` is that
+file from the release run's build.
+
+**Release 1.3 is commit 45f62d3** (tag release-1.3, run record release-1.3).
+On a clean clone beside the project with an empty build folder, `make signoff
+THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` built the layout from
+synthesis, ran the whole sign-off command on it with `--release`, which ended
+in SIGNOFF PASS (31 passed, the lock and the record compared, all seven
+planted faults caught), and then every own check (17 pass), and exited with 0.
+Every stream stage, the AXI read and write units, the `clk` side of the
+register file and each SRAM wrapper's held word load through a clock gate
+whose enable is their own load condition (267 gates, 214 of them new), so that
+1,009 of the 26,677 registers clock at the full rate on the reference
+workload, against 20,513 in release 1.2. The block draws 62.7 mW there,
+against 92.9 mW in release 1.2 and the goal of at most 86.0 mW. Release 1.2's
+change to the register crossing stands in `rtl/wme_regs.sv` itself. The
+outline, pins, pin order, LEF abstract, register map and scan ports are
+release 1.2's, and each scan chain keeps its clock and `scan_out` polarity
+(`flow/scan_frozen.txt`); the placed cells, the chains' contents, the GDS,
+netlist, SPEF and timing models are new (`doc/integration.rst`, Changes in
+release 1.3).
 
 **Release 1.2 is commit fde1f68** (tag release-1.2, run record release-1.2).
-On a clean clone beside the project with an empty build folder, `make signoff
-THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` built release 1.1's layout
-and the ECO on it from synthesis, ran the whole sign-off command on the ECO'd
-layout with `--release`, which ended in SIGNOFF PASS (32 passed, the lock and
-the record compared, all seven planted faults caught, `[frozen]` passed), and
-then every own check, and exited with 0. It is release 1.1 with one functional change, made as an ECO on
-release 1.1's routed layout. The AHB side of the register crossing now raises
-a request to the `clk` side only for an access that it took from the bus, so
-no state that it powered up in can change a register, and the chip may assert
-either reset first at power-up (the interface document's Resets section). The
-change is the patch `eco/wme_regs.patch` on a copy of the RTL, and
-`eco/patch.tcl` edits release 1.1's final database (11 cells, found by name and
-connection) before the flow's own repair, fill, GDS and view stages run on it.
-The outline, pins, pin order and LEF abstract are release 1.1's, no placed cell
-moved, and the timing models were written again. Its sign-off configuration was
-`signoff/wme_eco.toml` (run records eco-power-up and release-1.2). Since
-release 1.2 the change stands in `rtl/wme_regs.sv` itself, and the patch, the
-ECO script and their targets have left the main line. Release 1.2 is built
-from its tag: in a clean clone of tag release-1.2 with `build/` linked to an
-empty cache folder, `make signoff THREADS=4` builds release 1.1's layout, the
-ECO on it and its package in `build/wme_eco`.
-
-**Release 1.3 is not made yet.** Main now gates every stream stage, the AXI
-units, the `clk` side of the register file and the SRAM wrappers' held words
-on their own load conditions (267 clock gates). Its layout, from synthesis on
-the same floorplan and pins, draws 62.6 mW on the reference workload against
-the goal of at most 86.0 mW, with setup +34.8 ps at SS, hold +10.2 ps at FF,
-17,725 um2 of cells and 6,072 hold cells (run stream-gates, commit 4085bb1).
-Only part of the sign-off command has run on it, and the `--release` run of a
-clean clone has not, so the table below still gives release 1.2.
+It is release 1.1 with one functional change, made as an ECO on release 1.1's
+routed layout: the AHB side of the register crossing raises a request to the
+`clk` side only for an access that it took from the bus, so the chip may
+assert either reset first at power-up. Its sign-off configuration was
+`signoff/wme_eco.toml`, and the patch and the ECO script have left the main
+line since. It is built from its tag: in a clean clone of tag release-1.2
+with `build/` linked to an empty cache folder, `make signoff THREADS=4` builds
+release 1.1's layout, the ECO on it and its package in `build/wme_eco`; run
+record release-1.3 gives such a rebuild (run release-1.2-rebuilt), whose
+final DEF equals the release 1.2 run's.
 
 **Release 1.1 is commit 250d095** (tag release-1.1, run record release-1.1).
 It clocks each SRAM only in the cycles that read or write it, which took the
@@ -56,73 +56,76 @@ folder, and run `make THREADS=4 route gds views handoff` and `make signoff`.
 
 ## Power
 
-| Group | Release 1.0 (run release-1.0, 670f9ec) | Release 1.1 (run release-1.1, 250d095) | Gated stages (run stream-gates, 4085bb1) |
+| Group | Release 1.0 (run release-1.0, 670f9ec) | Release 1.2 (run release-1.2-rebuilt, fde1f68) | Release 1.3 (run release-1.3, 45f62d3) |
 |---|---|---|---|
-| Total, reference workload, TT | 107.4 mW | 92.9 mW (target at most 96.6) | 62.6 mW (goal at most 86.0) |
+| Total, reference workload, TT | 107.4 mW | 92.9 mW | 62.7 mW (goal at most 86.0) |
 | SRAMs, the kit's model | 26.8 mW | 12.5 mW | 12.4 mW |
 | SRAMs, 3 mW each by the specification | 24.0 mW | 24.0 mW | 24.0 mW |
-| Registers (sequential) | 32.9 mW | 33.0 mW | 12.8 mW |
-| Clock tree and gates | 14.5 mW | 14.5 mW | 5.3 mW |
-| Logic (combinational) | 9.2 mW | 9.0 mW | 8.0 mW |
+| Registers (sequential) | 32.9 mW | 33.0 mW | 12.9 mW |
+| Clock tree and gates | 14.5 mW | 14.5 mW | 5.4 mW |
+| Logic (combinational) | 9.2 mW | 9.0 mW | 8.1 mW |
 | Of all the above, leakage | 1.2 mW | 1.2 mW | 1.2 mW |
+| Registers at the full clock rate | 20,512 | 20,513 | 1,009 |
 
-Release 1.2 draws 92.9 mW on the same workload (run release-1.2), with the same
-split: the change adds one register on `hclk` and 18 cells.
-`make power-table` gives the same split by unit from a sign-off run, and the
+Release 1.1 (run release-1.1) drew the same 92.9 mW as release 1.2, with the
+same split. `make power-table` gives the split by unit from a sign-off run;
+run record release-1.3 holds both releases' tables by unit, and the
 specification (Power at the workload) names the cause of each share. The SRAM
-figures rest on the kit's typical-only macro models and are estimates.
+figures rest on the kit's typical-only macro models and are estimates, and
+glitch power is left out, since the activity comes from a run without cell
+delays.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass on the patched RTL, also on the synthesized and final netlists (gatesim 22 of 22) | release-1.2, fde1f68 |
-| Sustained cycles a block, reference mix | at most 24 | 23.1 | release-1.2, fde1f68 |
-| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | release-1.2, fde1f68 |
-| Power, reference workload at TT | at most 96.6 mW (release 1.1) | 92.9 mW | release-1.2, fde1f68 |
-| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +62.7 ps (clk, `axr_rvalid` into the AXI read beat register) | release-1.2, fde1f68 |
-| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +13.5 ps func, +12.2 ps shift | release-1.2, fde1f68 |
-| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +240.5 ps (clock-gate enables +335.1, SRAM enables +395.2), quantizer scale +69.1, strength +70.9, seed +534.6 ps at SS; no path under an exception | release-1.2, fde1f68 (`check-stall`) |
-| Clock gating throughout | every ungated register has a reason | 80.5% of 26,677 registers behind 53 gates (9 of them on the SRAM clocks); 8 ungated groups, each with its reason | release-1.2, fde1f68 (`check-gating`) |
-| No growth beyond the change (ECO) | at most 26,677 registers, 19,489 um2 of cells, 3,258 hold cells | 26,677, 19,487.3 um2, 3,251 hold cells (209 um2, 0.11 mW) | release-1.2, fde1f68 (`report-hold-buffers`) |
-| ECO's frozen figures | pins, pin order, outline and placement unchanged; at most 25 cells added, 14 resized, 54 nets routed again, none moved or removed | all four unchanged; 18 added, 2 resized, 45 nets, 0 moved, 0 removed | release-1.2, fde1f68 (frozen) |
-| Port registers from the mean clock arrival | within 30 ps | 22.5 ps (clk), 0.8 ps (hclk) | release-1.2, fde1f68 (`check-targets`) |
-| Clock insertion (plan) | about 300 ps | 295 ps clk, 322 ps hclk at SS | release-1.2, fde1f68 (`check-targets`) |
-| SLVT share of cells | at most 28% | 4.3% | release-1.2, fde1f68 |
-| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.30% | release-1.2, fde1f68 |
-| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | release-1.2, fde1f68 |
-| Pins, re-encoder pin order | as handed off in release 1.0 | LEF abstract and pin table equal release 1.1's and 1.0's | release-1.2, fde1f68 |
-| Placed cells | about 50,000 (plan) | 110,653 synthesized, 120,891 routed | release-1.2, fde1f68 |
-| Starting utilization over the L | 53% | 53.4% from the netlist frozen at cdfeed9, 55.5% routed | release-1.2, fde1f68 (`check-targets`) |
-| Router violations | none | 0 | release-1.2, fde1f68 |
-| LVS, equivalence and proof of the final netlist | pass | pass (equivalence with the patched RTL leaves 1,357 of 81,048 compare points to random cycles, below) | release-1.2, fde1f68 |
-| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws (seeds 7 and 8) | release-1.2, fde1f68 |
-| Clock-domain and reset crossings | each listed | 8 of 8 items pass, 4 listed with a reason and not proved | release-1.2, fde1f68 |
-| Lines and branches covered | at least 90% | 100%, 99.8% | release-1.2, fde1f68 |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (two survivors that change no output) | release-1.2, fde1f68 |
-| Scan: 16 chains through every flop | all shift | 16 chains (the `hclk` chain 99 flops), 3,072 checks, 0 failures | release-1.2, fde1f68 (`scan-shift`) |
-| No control output unknown after reset | none | RTL, synthesized and final netlist pass in every order (`reset-x`) | release-1.2, fde1f68 |
-| No clk register changed by a powered-up AHB side | none, in every reset order | 16,384 forced states and phases for each clock variant on the RTL, both netlists from all-x and four random starts pass; release 1.1's RTL fails (`power-up-bad`) | release-1.2, fde1f68 (`power-up`) |
-| Notch free of cells, wires and straps | none | 0, 0, 0 | release-1.2, fde1f68 (`check-targets`) |
-| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.72 ps, hold at FF 0.40 ps, insertion 0.21 ps at most; 3 ports on delay bounds listed apart | release-1.2, fde1f68 (`check-timing-model`) |
+| Function, bit-exact against the model | 11 testbench runs pass | 11 of 11 pass on the RTL, also on the synthesized and final netlists (gatesim 22 of 22) | release-1.3, 45f62d3 |
+| Sustained cycles a block, reference mix | at most 24 | 23.1 | release-1.3, 45f62d3 |
+| Intra loop at four lanes | at most 80 cycles | 52 after intra, 54 after inter | release-1.3, 45f62d3 |
+| Power, reference workload at TT | at most 86.0 mW (release 1.3 goal) | 62.7 mW (release 1.2: 92.9 mW) | release-1.3, 45f62d3 |
+| Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +43.0 ps (clk, `axw_awready` into the write-back unit's address pointer); +47.0 ps on the `set_max_delay` bounds | release-1.3, 45f62d3 |
+| Hold at FF | slack at least +10 ps in func and shift (sign-off margin) | +12.1 ps func, +10.1 ps shift | release-1.3, 45f62d3 |
+| Stall and broadcast in one cycle | every path timed in one cycle, slack at least 0 | stall registers +211.1 ps (clock-gate enables; SRAM enables +270.4, registers +315.4), all 267 gate enables +109.6, quantizer scale +69.1, strength +73.0, seed +521.0 ps at SS; no path under an exception | release-1.3, 45f62d3 (`check-stall`) |
+| Clock gating throughout | every register that sees every edge has its reason | 96.4% of 26,677 registers behind 267 gates on data; 959 see every edge by structure, in groups each with its reason; 1,009 clock at the full rate on the workload | release-1.3, 45f62d3 (`check-gating`, `power-table`) |
+| No growth beyond the gates | at most 26,677 registers and 19,700 um2 of cells; hold cells against release 1.2's 3,251 | 26,677, 17,724.6 um2; 5,593 hold cells (354 um2, 0.12 mW; cause in run record release-1.3) | release-1.3, 45f62d3 (`report-hold-buffers`) |
+| Scan chains kept | 16 chains, each with release 1.2's ports, clock and polarity, the `hclk` chain chain 12 | all 16 equal `flow/scan_frozen.txt`; the `hclk` chain is chain 12, 99 flops, true | release-1.3, 45f62d3 (`scan-shift`) |
+| Port registers from the mean clock arrival | within 30 ps | 22.2 ps (clk), 2.3 ps (hclk) | release-1.3, 45f62d3 (`check-targets`) |
+| Clock insertion (plan) | about 300 ps | 318 ps clk, 339 ps hclk at SS (mean) | release-1.3, 45f62d3 (`check-targets`) |
+| SLVT share of cells | at most 28% | 3.1% | release-1.3, 45f62d3 |
+| Static IR drop per rail, 3 mW a SRAM | at most 3% | 1.26% | release-1.3, 45f62d3 |
+| Die area (outline frozen at RTL freeze) | at most 59,720 um2 | 59,719.7 um2 (345.60 x 172.80 um box) | release-1.3, 45f62d3 |
+| Pins, re-encoder pin order | as handed off in release 1.0 | LEF abstract and pin table equal release 1.2's and 1.0's | release-1.3, 45f62d3 |
+| Placed cells | about 50,000 (plan) | 91,216 synthesized, 103,118 routed | release-1.3, 45f62d3 |
+| Starting utilization over the L | 53% | 53.4% from the netlist frozen at cdfeed9, 51.5% routed | release-1.3, 45f62d3 (`check-targets`) |
+| Router violations | none | 0 | release-1.3, 45f62d3 |
+| LVS, equivalence and proof of the final netlist | pass | pass (equivalence with the RTL leaves 1,343 of 81,048 compare points to random cycles, below) | release-1.3, 45f62d3 |
+| DRC | no class beyond a stock block's | 0 markers in 126 of 630 windows, 0 in two more draws (seeds 9 and 10) | release-1.3, 45f62d3 |
+| Clock-domain and reset crossings | each listed | 8 of 8 items pass, 3 listed with a reason and not proved | release-1.3, 45f62d3 |
+| Lines and branches covered | at least 90% | 100%, 99.5% | release-1.3, 45f62d3 |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 95.0% (three survivors without a better test, below) | release-1.3, 45f62d3 |
+| Scan: 16 chains through every flop | all shift | 16 chains (the `hclk` chain 99 flops), 3,072 checks, 0 failures | release-1.3, 45f62d3 (`scan-shift`) |
+| No control output unknown after reset | none | RTL, synthesized and final netlist pass in every order (`reset-x`) | release-1.3, 45f62d3 |
+| No clk register changed by a powered-up AHB side | none, in every reset order | 16,384 forced states and phases for each clock variant on the RTL, both netlists from all-x and four random starts pass; release 1.1's RTL fails (`power-up-bad`) | release-1.3, 45f62d3 (`power-up`) |
+| Notch free of cells, wires and straps | none | 0, 0, 0 | release-1.3, 45f62d3 (`check-targets`) |
+| Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.90 ps, hold at FF 0.38 ps, insertion 0.28 ps at most; 4 ports on delay bounds listed apart | release-1.3, 45f62d3 (`check-timing-model`) |
 
 The sign-off margins (+30 ps setup, +10 ps hold) are the specification's own,
 on top of the uncertainties, so that flat timing at the chip, which can read a
-few picoseconds worse than the block alone, still closes. The power target is
-release 1.1's own, 10% below release 1.0 on the same workload, mode, corner
-and period, and the sign-off configuration holds it as a goal. The ECO's
-targets are derived in the specification (ECO for release 1.2) and held as
-goals of `signoff/wme_eco.toml`. Every figure comes from run release-1.2:
-the sign-off command's `--release` run and the own checks of `make signoff`
-on the ECO'd layout of fde1f68, built in a clean clone. Run eco2 gave the same
-figures on the same layout in the project folder. DRC is judged on a sample of the die's 10 um
-windows, a fifth at a time. Figures on paths through the SRAMs rest on their
-typical-only timing views and are estimates.
+few picoseconds worse than the block alone, still closes. The power goal of
+release 1.3 is 7.5% below release 1.2's 92.9 mW on the same workload, mode,
+corner and period, and the no-growth bars are release 1.2's figures with about
+1% of cell area for the gates and enables; `signoff/wme.toml` holds the power
+as a goal. Every figure comes from run release-1.3: the sign-off command's
+`--release` run and the own checks of `make signoff` on the layout of
+45f62d3, built in a clean clone. Run chains-frozen gave the same figures on
+the same layout in the project folder. DRC is judged on a sample of the die's
+10 um windows, a fifth at a time. Figures on paths through the SRAMs rest on
+their typical-only timing views and are estimates.
 
 ## Open items
 
-Every target in the table is met on the ECO'd layout except the plan's cell
-count. What release 1.2 leaves open:
+Every target in the table is met on the release 1.3 layout except the plan's
+cell count. What release 1.3 leaves open:
 
 - The SRAM views are the kit's typical-only fakeram and fakeregfile macros, so
   the timing of paths through the SRAMs, their power (and so the power saved by
@@ -131,51 +134,51 @@ count. What release 1.2 leaves open:
 - The equivalence of the final netlist with the RTL leaves about 1,350 of
   81,000 compare points, in the dequantizer's products, to 20,000 random
   cycles.
-- Two mutants of the RTL survive the testbench; neither changes an output, and
-  neither has a test.
-- Three ports end on `set_max_delay -ignore_clock_latency` bounds, which the
-  Liberty models cannot express: the models read about 300 ps more setup slack
-  than flat timing on `rst_n` and `scan_in[12]`, and 26 ps less on
-  `scan_out[12]`. The chip must time these ports against the block's netlist
-  (`doc/integration.rst`, Timing models).
+- Three mutants of the RTL survive the testbench (`wme_fetch.sv` line 64,
+  `wme_window.sv` line 60, `wme_writeback.sv` line 341) and have no better
+  test, since the testbench and its cases are locked.
+- Four ports end on `set_max_delay -ignore_clock_latency` bounds, which the
+  Liberty models cannot express: the models read about 320 to 340 ps more setup
+  slack than flat timing on `rst_n` and `scan_in[12]`, 11.6 ps more on
+  `scan_en` and 19 ps less on `scan_out[12]`. The chip must time these ports
+  against the block's netlist (`doc/integration.rst`, Timing models).
+- Hold closes at FF by 10.1 ps in shift, 0.1 ps above the margin, and the hold
+  cells grew from 3,251 to 5,593, because about 1,700 bits pass between leaves
+  of different gates (run record release-1.3).
+- The scan chains keep release 1.2's ports, clocks and polarities, but their
+  contents are new, so a test program must take its patterns from the new
+  chain list.
 - With `hclk` stopped while `rst_n` is low, the power-up case runs on the
   netlists from four random two-state starts only; a four-state start keeps
   the stopped domain unknown whatever the logic. The RTL run forces every
   powered-up state of the AHB side.
-- Two findings of the review of the change (design review, rows 26 and 27)
-  are answered in the interface document, not in logic, and have no test: an
-  `rst_n` pulse shorter than four `clk` cycles can make `CLK_IN_RESET` clear
-  twice, and `STATUS` read in the first `hclk` cycle after a stopped `hclk`
-  starts again can show the bits from before the stop. The review's forced
-  splits of a raise cut by `rst_n` (row 29) ran in the reviewer's own
-  simulation, not in the project's tests.
-- The ECO's `eco` stage reads every end again, so 6 of its 7 hold cells and
-  both resized cells went to ends of release 1.1 that lay at the stage's
-  13.5 ps margin, not to the change (run record eco-power-up). The targets of
-  the ECO allow for them.
-- In release 1.2, 20,512 of the 26,677 registers see every clock edge. Main
-  gates them on their data (62.6 mW, run stream-gates), but that layout has
-  not had the whole sign-off command nor a release run. On its RTL three
-  mutants survive the testbench (`wme_fetch.sv` line 64, `wme_window.sv` line
-  60, `wme_writeback.sv` line 341) and have no better test yet, and its hold
-  cells grew from 3,251 to 6,072 (cause in run record stream-gates).
-- On main, `scan_en` joins the ports whose worst setup path ends on a
-  `set_max_delay` bound (78.3 ps flat, 93.7 ps in the models), which the chip
-  must time against the netlist.
-- The plan's size of about 50,000 cells was an estimate; the design has 120,891
-  cells routed (see below).
+- Two findings of the review of release 1.2's change (design review, rows 26
+  and 27) are answered in the interface document, not in logic, and have no
+  test: an `rst_n` pulse shorter than four `clk` cycles can make
+  `CLK_IN_RESET` clear twice, and `STATUS` read in the first `hclk` cycle
+  after a stopped `hclk` starts again can show the bits from before the stop.
+  The review's forced splits of a raise cut by `rst_n` (row 29) ran in the
+  reviewer's own simulation, not in the project's tests.
+- Glitch power is left out of every power figure.
+- The plan's size of about 50,000 cells was an estimate; the design has
+  103,118 cells routed (see below).
 
 The RTL is frozen at commit cdfeed9, and with it the outline: side a =
 172.80 um, die box 345.60 x 172.80 um, notch from (172.80, 86.40) to the
 northeast corner. The planned size of about 50,000 cells was an estimate; the
 frozen RTL synthesizes to 112,027 cells, and the specification derives the
 outline from that count at 53.4% starting utilization and explains the count
-unit by unit. Two RTL changes have been made since, for a finding of the
-crossing check (d7cbaa6) and for power (a31e085, the SRAM clock gates), each
-given with its reason in the specification, and release 1.2 adds a third as an
-ECO with its patch in `eco/`. Since release 1.0 the pins stage
+unit by unit. Four RTL changes have been made since, each given with its
+reason in the specification: for a finding of the crossing check (d7cbaa6), for power
+(a31e085, the SRAM clock gates), release 1.2's change to the register
+crossing, made as an ECO and taken into the RTL in e3e2874, and release 1.3's
+clock gates on the data (997e8ec). Since release 1.0 the pins stage
 holds every pin where release 1.0 placed it (`flow/pins_frozen.txt`, written by
-`make freeze-pins`), so the abstract that went to the chip stands.
+`make freeze-pins`), so the abstract that went to the chip stands. Since
+release 1.3 scan stitching gives each chain the clock and `scan_out` polarity
+that release 1.2's chain of the same ports had (`flow/scan_frozen.txt`,
+written by `make freeze-scan` from release 1.2's final layout), and
+`scan-shift` compares every chain with that table.
 
 ## Documents
 
