@@ -10,6 +10,47 @@ what the chip must provide and what the block's views assume. Port names,
 stream formats and registers are in the interface document, and the sizes
 behind them are derived in the specification.
 
+Changes in release 1.3
+======================
+
+Release 1.3 is a new layout of the same block, built from synthesis on the
+same floorplan and pins (specification, Power at the workload). Every stream
+stage, the AXI read and write units, the ``clk`` side of the register file and
+each SRAM wrapper's held word load through a clock gate whose enable is their
+own load condition, which takes the power on the reference workload from
+92.9 mW to 62.7 mW. The function, the register map and the ports are
+unchanged, and release 1.2's change to the register crossing stands in the
+RTL. For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - outline, pins, pin order, LEF abstract
+     - none; the LEF and the pin table equal release 1.2's
+   * - placed cells, GDS, netlist, SPEF
+     - new: 103,118 cells placed (120,891 in release 1.2), 17,725 um2 of
+       cells
+   * - Liberty models at SS and FF
+     - new; the clock insertion rose by about 20 ps (see Clocks and timing)
+   * - scan
+     - the same 16 chains on the same ports, each with release 1.2's clock
+       and ``scan_out`` polarity, the ``hclk`` chain still chain 12 with 99
+       flops; the flops in each chain and their order are new, so patterns
+       must be generated again from the new chain list
+   * - ports timed on the netlist
+     - ``scan_en`` joins ``rst_n``, ``scan_in[12]`` and ``scan_out[12]`` (see
+       Timing models)
+   * - power
+     - 62.7 mW on the reference workload (92.9 mW in release 1.2)
+   * - hand-off package
+     - built by ``make handoff`` under ``build/wme/handoff/`` again, as before
+       release 1.2
+   * - resets
+     - unchanged from release 1.2
+
 Changes in release 1.2
 ======================
 
@@ -90,7 +131,8 @@ Clocks and timing
 other. The port budgets of the interface document count from the mean clock
 arrival at the block's registers. The chip must therefore balance its clock
 tree to that arrival, and not to the pin itself. The timing views carry the
-exact insertion. In the release 1.2 sign-off run the mean arrival was:
+exact insertion. In the release 1.3 sign-off run the mean arrival was
+(release 1.2 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -101,19 +143,21 @@ exact insertion. In the release 1.2 sign-off run the mean arrival was:
      - TT
      - FF
    * - ``clk``
-     - 295.1 ps
-     - 220.1 ps
-     - 178.0 ps
+     - 317.9 ps (295.1)
+     - 237.5 ps (220.1)
+     - 191.8 ps (178.0)
    * - ``hclk``
-     - 321.5 ps
-     - 237.3 ps
-     - 187.6 ps
+     - 339.0 ps (321.5)
+     - 251.0 ps (237.3)
+     - 198.7 ps (187.6)
 
-The port registers sit within 30 ps of the mean arrival (24.2 ps at SS in that
-run). The SRAM clocks are gated and clocked about 20 to 40 ps before the
+The port registers sit within 30 ps of the mean arrival (26.2 ps at SS in that
+run). The clock gates of release 1.3 sit ahead of the leaves, so the gated
+registers see a later arrival than the port registers, which keep the free
+clock. The SRAM clocks are gated and clocked about 20 to 40 ps before the
 registers at FF, which the timing views already contain. Hold inside the block
-closes with at least 10 ps to spare at FF in both modes (12.2 ps in shift and
-13.5 ps in func in the release 1.2 sign-off run), which leaves room for the few picoseconds
+closes with at least 10 ps to spare at FF in both modes (10.1 ps in shift and
+12.1 ps in func in the release 1.3 sign-off run), which leaves room for the few picoseconds
 by which flat timing at the chip can read worse than the block alone. The
 chip's own hold check should still include the block's paths.
 
@@ -121,17 +165,22 @@ In scan shift both clock pins are driven by the tester at 100 MHz, with
 ``scan_en`` and ``test_mode`` at 1. Every scan chain stays within one clock
 domain, so shift timing does not depend on the skew between the two clock
 pins. Fifteen chains hold 1,771 or 1,772 ``clk`` flops each and one holds the
-99 ``hclk`` flops (98 before release 1.2, whose new register follows
-``u_regs.request`` on that chain). Every scan flop inverts, and repair can add inverter pairs,
+99 ``hclk`` flops (98 before release 1.2). Every scan flop inverts, and repair can add inverter pairs,
 so each chain's ``scan_out`` shows its bits either true or inverted. In the
-release 1.1 and 1.2 layouts the ``hclk`` chain is chain 12, and chains 3, 9 and 12 give
-their bits true while the others invert them. ``scan_out`` carries the last
+release 1.1, 1.2 and 1.3 layouts the ``hclk`` chain is chain 12, and chains 3, 9 and 12 give
+their bits true while the others invert them. Since release 1.3 scan stitching
+holds each chain's clock and polarity to a table of release 1.2's chains
+(``flow/scan_frozen.txt``): the ``clk`` chains of 1,772 flops are chains 3 and
+9, and the ``hclk`` chain is true through an inverter ahead of its
+``scan_out`` buffer. Which flops a chain holds, and in what order, follows the
+placement and changed with release 1.3. ``scan_out`` carries the last
 flop of each chain, so in function mode it is undefined after reset and must
 not be used. Release 1.0 had the ``hclk``
 chain on chain 11 and chains 4, 9 and 11 true, so a test program written for
 it must take the new assignment. The chain list of the shipped layout is
-``build/wme_eco/scan_stitch/chains.txt``, and ``make eco-scan-shift`` shifts a
-pattern through every chain of its routed netlist.
+``build/wme/scan_stitch/chains.txt``, and ``make scan-shift`` shifts a
+pattern through every chain of its routed netlist and compares each chain's
+clock and polarity with the table.
 
 Fabric
 ======
@@ -181,19 +230,20 @@ Power
 The static IR drop limit of 3% on each rail covers the block alone, fed at its
 M9 supply pins. The chip's own grid drop adds to it, so the chip must budget
 its share above those pins. Each SRAM is taken at 3 mW at full rate. In the
-release 1.2 sign-off run the block drew 92.9 mW at TT on the reference mix
-(1.2 mW of it leakage, 14.5 mW in the clock network, 36.5 mW in the SRAMs, of
-which 24.0 mW is the 3 mW a macro), and the static drop was 1.30%. Release
-1.0 drew 107.4 mW on the same workload. The SRAM clocks are gated by their
-enables, so the SRAM share follows how often the macros are read and written,
-and a workload with more window misses or intra blocks draws more.
+release 1.3 sign-off run the block drew 62.7 mW at TT on the reference mix
+(1.2 mW of it leakage, 5.4 mW in the clock network, 36.4 mW in the SRAMs, of
+which 24.0 mW is the 3 mW a macro), and the static drop was 1.26%. Release
+1.2 drew 92.9 mW and release 1.0 107.4 mW on the same workload. The SRAM
+clocks are gated by their enables and the stream stages by their valid data,
+so the power follows the load: a workload with more window misses or intra
+blocks draws more, and an idle block draws little beyond its free-running
+port registers, clock root and leakage.
 
 Hand-off views
 ==============
 
-Since release 1.2 the package is the ECO'd layout's, which ``make eco-layout``
-builds under ``build/wme_eco/handoff/`` (``make handoff`` builds release 1.1's
-under ``build/wme/handoff/``): the GDS,
+The package is built by ``make handoff`` under ``build/wme/handoff/`` (in
+release 1.2 it was the ECO'd layout's, under ``build/wme_eco/handoff/``): the GDS,
 the L-shaped LEF abstract, the final netlist without fill and tap cells,
 Liberty timing models at SS and FF (each written with one corner loaded, from
 constraints without driving cells), SPEF for each corner (the kit has one set
@@ -225,32 +275,36 @@ port budgets, and compares it with the flat netlist and its SPEF at the same
 corner. The budgets take their reference from a register inside the block at
 the mean clock arrival, so in the context each budget is moved by that
 register's arrival in flat timing (late for setup, early for hold). On the
-release 1.2 layout (run eco2, the ECO'd layout of fde1f68) the two agree as
-follows.
+release 1.3 layout (run release-1.3) the two agree as follows.
 
 =========================  =====  =================  ==================
 Compared                   Ports  Median difference  Largest difference
 =========================  =====  =================  ==================
-Setup slack at SS          631    0.17 ps            0.72 ps
-Hold slack at FF           631    0.15 ps            0.40 ps
-Clock insertion, 2 clocks  8      0.07 ps            0.21 ps
+Setup slack at SS          631    0.25 ps            0.90 ps
+Hold slack at FF           631    0.17 ps            0.38 ps
+Clock insertion, 2 clocks  8      0.16 ps            0.28 ps
 =========================  =====  =================  ==================
 
 The insertion in the models' clock tree path arcs is the earliest and latest
-register without derates (clk 212.0 to 324.8 ps at SS and 123.9 to 195.2 ps at
-FF, hclk 316.6 to 326.6 ps and 184.9 to 190.2 ps). With the derates flat timing
-reads clk 201.4 to 341.0 ps at SS and 117.7 to 205.0 ps at FF.
+register without derates (clk 238.4 to 349.4 ps at SS and 141.9 to 209.0 ps at
+FF, hclk 334.5 to 345.4 ps and 194.2 to 202.2 ps). With the derates flat timing
+reads clk 226.3 to 366.6 ps at SS and 134.6 to 219.1 ps at FF.
 
-Three ports are listed apart, because their setup paths end on ``set_max_delay
--ignore_clock_latency`` bounds, which leave the clock insertion out, while a
-Liberty check arc holds it.
+Four ports are listed apart, because their worst setup paths end on
+``set_max_delay -ignore_clock_latency`` bounds, which leave the clock insertion
+out, while a Liberty check arc holds it. ``scan_en`` joined them in release
+1.3: its worst path now runs to the ``hclk`` registers of the register file,
+under the bound of the paths from ``clk`` to ``hclk``. The check compares the
+setup of every port on the paths that end on a Liberty check, with the bounds
+set aside on the flat side, and lists these four with their worst paths.
 
 ================  ===============  ================  ==================
 Port              Flat setup (SS)  Model setup (SS)  Model less flat
 ================  ===============  ================  ==================
-``rst_n``         167.1 ps         481.1 ps          +314.1 ps
-``scan_in[12]``   74.8 ps          375.3 ps          +300.6 ps
-``scan_out[12]``  409.6 ps         382.4 ps          -27.3 ps
+``rst_n``         199.5 ps         536.9 ps          +337.3 ps
+``scan_en``       80.9 ps          92.5 ps           +11.6 ps
+``scan_in[12]``   50.7 ps          368.9 ps          +318.3 ps
+``scan_out[12]``  433.7 ps         414.5 ps          -19.2 ps
 ================  ===============  ================  ==================
 
 The check fails when any other port or clock differs by more than 2 ps, and
@@ -265,21 +319,24 @@ Known weaknesses
   timing of paths into and out of the SRAMs, their power and their share of
   the IR drop.
 * The timing models carry the block's clock insertion in every arc, so the
-  three ports whose paths the constraints bound with ``set_max_delay
-  -ignore_clock_latency`` (``rst_n``, and ``scan_in[12]`` and ``scan_out[12]``
-  of the hclk scan chain in func mode) read about 300 ps more setup slack on
-  ``rst_n`` and ``scan_in[12]`` from the model than in flat timing. Time these
-  three on the flat netlist (see Timing models).
+  four ports whose worst paths the constraints bound with ``set_max_delay
+  -ignore_clock_latency`` (``rst_n``, ``scan_en``, and ``scan_in[12]`` and
+  ``scan_out[12]`` of the hclk scan chain in func mode) read up to 337 ps more
+  setup slack from the model than in flat timing. Time these four on the flat
+  netlist (see Timing models).
 * DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
-  the 630 windows each have passed on the release 1.2 layout, so 378 or fewer
+  the 630 windows each have passed on the release 1.3 layout, so 378 or fewer
   windows have been checked.
-* The equivalence of the final netlist with the RTL leaves 1,357 of 81,048
+* The equivalence of the final netlist with the RTL leaves 1,343 of 81,048
   compare points, in the dequantizer's products, to random simulation.
 * With ``hclk`` stopped while ``rst_n`` is low, the power-up case runs on the
   netlists from four random two-state starts only, since a four-state start
   keeps the stopped domain unknown whatever the logic. The RTL run forces the
   AHB side into every powered-up state instead.
-* Two mutants of the RTL survive the testbench. Neither changes an output.
-* Hold closes at FF by 12.2 ps in shift and 13.5 ps in func. The margin costs
-  3,251 delay cells (3,244 in release 1.1, 1,096 of them on scan links inside a
-  clock leaf).
+* Three mutants of the RTL survive the testbench (``wme_fetch.sv`` line 64,
+  ``wme_window.sv`` line 60, ``wme_writeback.sv`` line 341) and have no better
+  test.
+* Hold closes at FF by 10.1 ps in shift and 12.1 ps in func. The margin costs
+  5,593 delay cells (3,251 in release 1.2), since about 1,700 bits pass
+  between leaves of different clock gates, and 2,029 of them sit on scan links
+  inside a clock leaf.
