@@ -335,7 +335,8 @@ Known weaknesses
   AHB side into every powered-up state instead.
 * Three mutants of the RTL survive the testbench (``wme_fetch.sv`` line 64,
   ``wme_window.sv`` line 60, ``wme_writeback.sv`` line 341) and have no better
-  test.
+  test. The last changes ``axw_bready`` only in the cycles just after
+  ``rst_n`` rises; the other two were not analysed.
 * Hold closes at FF by 10.1 ps in shift and 12.1 ps in func. The margin costs
   5,593 delay cells (3,251 in release 1.2), since about 1,700 bits pass
   between leaves of different clock gates, and 2,029 of them sit on scan links

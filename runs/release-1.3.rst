@@ -376,8 +376,13 @@ Not run
 
 The record was renewed on the project folder's layout before the release run, not on the
 clone's after it; the DEFs are equal. The other 252 of the 630 DRC windows were not drawn.
-The three mutants that survive the testbench (``wme_fetch.sv`` line 64, ``wme_window.sv``
-line 60, ``wme_writeback.sv`` line 341) have no better test, since the testbench and its cases
-are locked. The review's findings 26, 27 and 29 (design review) have no test in the project.
+Three mutants survive the testbench (mutants check: 28 of 30, and 19 of 20 of the control
+mutants, with 2 proved equivalent and 1 set aside by the command's rule). The one at
+``wme_writeback.sv`` line 341 takes the reset off the write response ready register; read
+from the RTL, the port stays low while ``rst_n`` is low, through its own reset synchronizer,
+and rises a cycle or two early after the release, when the fabric has no response to give,
+so no output that the interface document defines tells it apart. It was not simulated. The
+two in the clamps at ``wme_fetch.sv`` line 64 and ``wme_window.sv`` line 60 were not
+analysed, and no mutant has a better test, since the testbench and its cases are locked. The review's findings 26, 27 and 29 (design review) have no test in the project.
 Glitch power is left out of every power figure, since the activity comes from a run without
 cell delays.

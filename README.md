@@ -134,9 +134,16 @@ cell count. What release 1.3 leaves open:
 - The equivalence of the final netlist with the RTL leaves about 1,350 of
   81,000 compare points, in the dequantizer's products, to 20,000 random
   cycles.
-- Three mutants of the RTL survive the testbench (`wme_fetch.sv` line 64,
-  `wme_window.sv` line 60, `wme_writeback.sv` line 341) and have no better
-  test, since the testbench and its cases are locked.
+- Three mutants of the RTL survive the testbench, whose cases are locked.
+  The one at `wme_writeback.sv` line 341 takes the reset off the write
+  response ready register; `axw_bready` is still held low by its own reset
+  synchronizer while `rst_n` is low, and rises a cycle or two earlier after
+  the release, when the fabric, reset with the block, has no response to
+  give, so no output that the interface document defines can tell it from
+  the design (read from the RTL, not simulated). The two in the clamps at
+  `wme_fetch.sv` line 64 (a negative right edge of the fetched span) and
+  `wme_window.sv` line 60 (the rows still to rise) were not analysed, and
+  have no better test.
 - Four ports end on `set_max_delay -ignore_clock_latency` bounds, which the
   Liberty models cannot express: the models read about 320 to 340 ps more setup
   slack than flat timing on `rst_n` and `scan_in[12]`, 11.6 ps more on
