@@ -326,7 +326,8 @@ release 1.2's before its release run.
        2.8 ns show it, in release 1.1 too.
      - medium
      - The interface requires ``rst_n`` low for at least four ``clk``
-       cycles (3.8 ns), and says what a shorter pulse does. No logic change.
+       cycles (3.8 ns) and does not allow a shorter pulse, which can leave
+       the ``clk`` domain partly reset. No logic change.
      - not tested; the reviewer's sweep found no double clear from 2.8 ns
        up
    * - 27

@@ -151,7 +151,7 @@ exact insertion. In the release 1.3 sign-off run the mean arrival was
      - 251.0 ps (237.3)
      - 198.7 ps (187.6)
 
-The port registers sit within 30 ps of the mean arrival (26.2 ps at SS in that
+The port registers sit within 30 ps of the mean arrival (22.2 ps at SS in that
 run). The clock gates of release 1.3 sit ahead of the leaves, so the gated
 registers see a later arrival than the port registers, which keep the free
 clock. The SRAM clocks are gated and clocked about 20 to 40 ps before the

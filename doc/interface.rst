@@ -27,7 +27,7 @@ Clocks, resets and test
    * - ``hclk``
      - in
      - 1
-     - AHB clock, asynchronous to ``clk``
+     - AHB clock, asynchronous to ``clk``, and below half its frequency
    * - ``rst_n``
      - in
      - 1
@@ -164,7 +164,8 @@ and ``par_level`` then holds the picture fields (``wme_pkg::picture_t``).
 
 Inside the block the header travels as a token between the blocks, so the
 header beat leaves on ``enc_`` after every block of the previous picture and
-before the first block of its own.
+before the first block of its own. The header does not wait for a block behind
+it, so a header that took a commit ends the shadow lock on its own.
 
 The ingress follows its own beat count on malformed input, so the 15 beats
 after a block's first beat are taken as levels whatever ``par_header`` and
@@ -201,7 +202,7 @@ Re-encoder stream
    * - ``enc_first``
      - out
      - 1
-     - first beat of a block
+     - first beat of a block, 0 on a header beat
    * - ``enc_level``
      - out
      - 64
@@ -466,14 +467,15 @@ AHB-Lite slave
 The slave takes an address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. Only aligned word accesses (``ahb_hsize`` = 2) are
 served. Any other size or an unaligned address gets the two-cycle ERROR
-response at once, an unmapped address gets it after the crossing's wait states,
-and a write then changes nothing. ``ID`` and
-``STATUS`` live in the ``hclk`` domain and answer with no wait state. The other
-registers live in the ``clk`` domain behind a four-phase request and
-acknowledge crossing, and an access to one of them waits in its data phase
-until the crossing completes, about four ``hclk`` cycles (estimate). Read data
-are held until the crossing is acknowledged. ``ahb_hreadyout`` is high in reset
-and when idle, and goes low only in the data phase of an accepted access.
+response at once, whatever the address. An aligned word access to an unmapped
+address gets it after the crossing's wait states, and a write then changes
+nothing. ``ID`` and ``STATUS`` live in the ``hclk`` domain and answer with no
+wait state. The other registers live in the ``clk`` domain behind a four-phase
+request and acknowledge crossing, and an access to one of them waits in its
+data phase until the crossing completes, about four ``hclk`` cycles (estimate).
+Read data are held until the crossing is acknowledged. ``ahb_hreadyout`` is
+high in reset and when idle, and goes low only in the data phase of an accepted
+access.
 
 Registers
 =========
@@ -535,7 +537,7 @@ Registers
      - RO
      - 0
      - clk
-     - blocks sent on ``enc_``, wraps at 2^32
+     - blocks whose last beat has moved on ``enc_``, wraps at 2^32
    * - 0x100 to 0x10C
      - ``LUMA_TABLE``
      - RW
@@ -579,11 +581,12 @@ low 8 bits of the three address registers read zero and ignore writes.
 Reserved bits read zero, and writes to read-only registers or bits are ignored
 with an OKAY response.
 
-``ENABLE`` resets to 0 with the ``clk`` domain. While it is 0, ``par_ready`` is
-low, so clearing it pauses the input like backpressure while the blocks already
-taken complete, and setting it again resumes with the beat the parser holds.
-After a ``clk`` reset the ingress discards every beat up to the first header,
-so the first picture starts clean.
+``ENABLE`` resets to 0 with the ``clk`` domain. ``par_ready`` is low at every
+``clk`` edge after the data phase of the write that clears ``ENABLE``, until
+software sets it again, so clearing it pauses the input like backpressure while
+the blocks already taken complete, and setting it again resumes with the beat
+the parser holds. After a ``clk`` reset the ingress discards every beat up to
+the first header, so the first picture starts clean.
 
 Writing 1 to ``COMMIT`` requests a commit, and writing 0 has no effect.
 ``COMMIT`` reads 1 while a request is pending and while the shadow is locked.
@@ -665,9 +668,8 @@ power-up or later. Until a domain's reset has acted once, its outputs are
 undefined: the ``clk``-domain ports until ``rst_n``, and ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata`` until ``hresetn``. ``rst_n`` must be held low
 for at least four ``clk`` cycles (3.8 ns), and ``hresetn`` as AHB requires. A
-shorter ``rst_n`` pulse still resets the ``clk`` domain, but ``CLK_IN_RESET``
-can then clear, set again and clear, so an access made right after the first
-clear can get ERROR.
+shorter pulse is not allowed, because it can leave the ``clk`` domain partly
+reset.
 
 Power-up
 --------
@@ -701,7 +703,8 @@ power-up drops while the ``clk`` domain is down.
      - ``ID`` and ``STATUS`` work from the first access after ``hresetn``.
        The ``clk`` domain and its registers are undefined until ``rst_n`` has
        acted, so software accesses them only after ``rst_n`` has been
-       asserted and released
+       asserted and released. ``CLK_IN_RESET`` means nothing until
+       ``rst_n`` has first been asserted.
 
 Release 1.1 required both resets at power-up, because its AHB side could raise
 a request from its powered-up state. That rule does not stand from release
@@ -741,8 +744,8 @@ Reset of the hclk domain alone
 
 While ``hresetn`` is low the slave takes no access and holds
 ``ahb_hreadyout`` high. The ``clk`` domain keeps running with every register,
-table and key. A crossing cut by the reset completes on the ``clk`` side
-without a second write, and ``STATUS.CLK_RESET`` is set.
+table and key. A write that the reset cuts may or may not land, and never
+lands twice. ``STATUS.CLK_RESET`` is set.
 
 The access in the first ``hclk`` cycle after ``hresetn`` rises is taken. An
 access to ``ID`` or ``STATUS`` completes at once, and an access to a

@@ -161,11 +161,11 @@ cell count. What release 1.3 leaves open:
   powered-up state of the AHB side.
 - Two findings of the review of release 1.2's change (design review, rows 26
   and 27) are answered in the interface document, not in logic, and have no
-  test: an `rst_n` pulse shorter than four `clk` cycles can make
-  `CLK_IN_RESET` clear twice, and `STATUS` read in the first `hclk` cycle
-  after a stopped `hclk` starts again can show the bits from before the stop.
-  The review's forced splits of a raise cut by `rst_n` (row 29) ran in the
-  reviewer's own simulation, not in the project's tests.
+  test: an `rst_n` pulse shorter than four `clk` cycles is not allowed, because
+  it can leave the `clk` domain partly reset, and `STATUS` read in the first
+  `hclk` cycle after a stopped `hclk` starts again can show the bits from
+  before the stop. The review's forced splits of a raise cut by `rst_n` (row
+  29) ran in the reviewer's own simulation, not in the project's tests.
 - Glitch power is left out of every power figure.
 - The plan's size of about 50,000 cells was an estimate; the design has
   103,118 cells routed (see below).
