@@ -39,9 +39,9 @@ release 1.3).
 It is release 1.1 with one functional change, made as an ECO on release 1.1's
 routed layout: the AHB side of the register crossing raises a request to the
 `clk` side only for an access that it took from the bus, so the chip may
-assert either reset first at power-up. Its sign-off configuration was
-`signoff/wme_eco.toml`, and the patch and the ECO script have left the main
-line since. It is built from its tag: in a clean clone of tag release-1.2
+assert either reset first at power-up. Its patch, ECO script and make targets
+stay in `eco/`, and its sign-off configuration in `signoff/wme_eco.toml`,
+outside the build and CI; they run at fde1f68. It is built from its tag: in a clean clone of tag release-1.2
 with `build/` linked to an empty cache folder, `make signoff THREADS=4` builds
 release 1.1's layout, the ECO on it and its package in `build/wme_eco`; run
 record release-1.3 gives such a rebuild (run release-1.2-rebuilt), whose
