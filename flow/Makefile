@@ -97,11 +97,27 @@ check_floorplan = CHECK_DEF=$(1) $(PICTURE) scripts/check_floorplan.tcl > $(2) 2
 check-floorplan: $(BUILD_DIR)/detail_place/wme.odb
 	@$(call check_floorplan,$(BUILD_DIR)/detail_place/wme.def,$(BUILD_DIR)/detail_place/check.log)
 
-# the same layout with one window bank turned upside down must fail
+# The same layout with one window bank turned upside down must fail, and so must the layout under
+# a copy of the settings with 15 chains and under a copy of the chain table that puts the hclk chain
+# on clk, each on the scan settings.
+BAD_DIR = $(BUILD_DIR)/detail_place/bad
+
 check-floorplan-bad: $(BUILD_DIR)/detail_place/wme.odb
-	sed -e '/u_window.bank0.u_macro/s/) FN ;/) S ;/' $(BUILD_DIR)/detail_place/wme.def > $(BUILD_DIR)/detail_place/wme_bad.def
-	@if ( $(call check_floorplan,$(BUILD_DIR)/detail_place/wme_bad.def,$(BUILD_DIR)/detail_place/check_bad.log) ); \
-  then echo "the check passed a bad layout"; exit 1; else echo "the check failed the bad layout, as it must"; fi
+	@mkdir -p $(BAD_DIR)
+	sed -e '/u_window.bank0.u_macro/s/) FN ;/) S ;/' $(BUILD_DIR)/detail_place/wme.def > $(BAD_DIR)/wme.def
+	sed -e 's/^set scan_chains 16$$/set scan_chains 15/' flow/settings.tcl > $(BAD_DIR)/settings.tcl
+	sed -e 's/^chain 12 hclk /chain 12 clk /' flow/scan_frozen.txt > $(BAD_DIR)/scan_frozen.txt
+	@! cmp -s flow/settings.tcl $(BAD_DIR)/settings.tcl && ! cmp -s flow/scan_frozen.txt $(BAD_DIR)/scan_frozen.txt || \
+	  { echo "a bad copy equals the flow's file"; exit 1; }
+	@missed=""; \
+	  if ( $(call check_floorplan,$(BAD_DIR)/wme.def,$(BAD_DIR)/layout.log) ); then missed="$$missed layout"; fi; \
+	  ( CHECK_SETTINGS=$(BAD_DIR)/settings.tcl $(call check_floorplan,$(BUILD_DIR)/detail_place/wme.def,$(BAD_DIR)/chains.log) ) > /dev/null; \
+	  grep -q "^FAIL  scan_settings " $(BAD_DIR)/chains.log || missed="$$missed chain_count"; \
+	  ( CHECK_SCAN_TABLE=$(BAD_DIR)/scan_frozen.txt $(call check_floorplan,$(BUILD_DIR)/detail_place/wme.def,$(BAD_DIR)/table.log) ) > /dev/null; \
+	  grep -q "^FAIL  scan_settings " $(BAD_DIR)/table.log || missed="$$missed chain_table"; \
+	  grep -h "^FAIL  scan_settings " $(BAD_DIR)/chains.log $(BAD_DIR)/table.log; \
+	  if [ -z "$$missed" ]; then echo "the check failed the bad layout and both bad scan settings, as it must"; \
+	  else echo "the check passed the bad input:$$missed"; exit 1; fi
 
 # constraints and taps of the placed layout against the specification's limits
 early: $(BUILD_DIR)/detail_place/wme.odb

@@ -1,6 +1,9 @@
 # Floorplan and scan check of a placed or routed layout
 # It runs in openroad from the repository root on the DEF that CHECK_DEF names, and exits 1 on any failure.
-source flow/settings.tcl
+# CHECK_SETTINGS and CHECK_SCAN_TABLE may name copies of the flow's settings and chain table.
+source [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+source flow/backend_settings.tcl
+if {[info exists ::env(CHECK_SCAN_TABLE)]} { set scan_frozen_table $::env(CHECK_SCAN_TABLE) }
 
 set def_file $::env(CHECK_DEF)
 read_layout $def_file
@@ -166,6 +169,72 @@ foreach inst [$block getInsts] {
 }
 result scan_flops [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flops, [llength $plain] plain: [lrange $plain 0 3]"
 
+# clock domain of every scan flop, traced from each clock port through buffers, inverters and gates
+set domain_of {}
+foreach clock {clk hclk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+      if {[regexp $clock_passing_cells [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend domain_of [$inst getName] $clock
+      }
+    }
+  }
+}
+
+# Scan settings: the target is 16 chains, each within one clock domain. The flow's chain count and
+# its frozen table of each chain's clock must give every chain index once with one clock, and give
+# each clock the share of chains that stitching takes from the placed flops.
+set chain_target 16
+set problems {}
+if {$scan_chains != $chain_target} { lappend problems "the flow sets $scan_chains chains" }
+set table_clock {}
+if {[catch {open $scan_frozen_table} in]} {
+  lappend problems "no chain table $scan_frozen_table"
+} else {
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^chain (\d+) (clk|hclk) (true|inverted)$} $line -> index clock polarity]} {
+      lappend problems "unread table line '$line'"
+    } elseif {[dict exists $table_clock $index]} {
+      lappend problems "chain $index listed twice"
+    } else {
+      dict set table_clock $index $clock
+    }
+  }
+  close $in
+}
+for {set i 0} {$i < $chain_target} {incr i} {
+  if {![dict exists $table_clock $i]} { lappend problems "chain $i not in the table" }
+}
+if {[dict size $table_clock] != $chain_target} { lappend problems "[dict size $table_clock] chains in the table" }
+
+set domain_count {clk 0 hclk 0}
+set unclocked {}
+foreach inst $scan_flops {
+  if {[regexp $sync_first_stage [$inst getName]]} continue
+  set clocks [expr {[dict exists $domain_of [$inst getName]] ? [lsort -unique [dict get $domain_of [$inst getName]]] : {}}]
+  if {[llength $clocks] != 1} {
+    lappend unclocked [$inst getName]
+  } else {
+    dict incr domain_count [lindex $clocks 0]
+  }
+}
+if {[llength $unclocked]} { lappend problems "[llength $unclocked] scan flops not on exactly one clock: [lrange $unclocked 0 2]" }
+set total_flops [expr {[dict get $domain_count clk] + [dict get $domain_count hclk]}]
+set share [expr {$total_flops ? max(1, round($chain_target * [dict get $domain_count hclk] / double($total_flops))) : 0}]
+set table_share [llength [lsearch -all [dict values $table_clock] hclk]]
+if {$table_share != $share} { lappend problems "the table gives hclk $table_share chains, its [dict get $domain_count hclk] flops take $share" }
+result scan_settings [expr {[llength $problems] == 0}] \
+  [string trimright "$scan_chains chains, hclk chains $table_share of $chain_target for [dict get $domain_count hclk] of $total_flops flops; [join [lrange $problems 0 3] {; }]" "; "]
+
 # Each chain runs from scan_in[i] through scan flops (SI fed by the previous QN, through any
 # buffers and inverters that repair added) to scan_out[i]. The first stages of the two-flop
 # synchronizers stay off the chains. The layout itself tells whether it is stitched yet.
@@ -204,10 +273,12 @@ set stitched [expr {$first_net ne "NULL" && [llength [chain_next $first_net]] > 
 if {$stitched} {
   set chained 0
   set broken {}
+  set mixed {}
   for {set i 0} {$i < $scan_chains} {incr i} {
     set net [[$block findBTerm "scan_in\[$i\]"] getNet]
     set seen 0
     set end ""
+    set chain_clocks {}
     while {$net ne "NULL" && $seen <= [llength $chain_flops]} {
       set next [chain_next $net]
       if {[lindex $next 0] ne "flop"} {
@@ -215,13 +286,19 @@ if {$stitched} {
         break
       }
       incr seen
+      set name [[lindex $next 1] getName]
+      if {[dict exists $domain_of $name]} { lappend chain_clocks {*}[dict get $domain_of $name] }
       set net [[[lindex $next 1] findITerm QN] getNet]
     }
     if {$end ne "scan_out\[$i\]" || $seen == 0} { lappend broken "$i after $seen flops" }
+    set chain_clocks [lsort -unique $chain_clocks]
+    if {[dict exists $table_clock $i] && $chain_clocks ne [dict get $table_clock $i]} {
+      lappend mixed "$i on [join $chain_clocks +]"
+    }
     incr chained $seen
   }
-  result scan_chains [expr {[llength $broken] == 0 && $chained == [llength $chain_flops]}] \
-    "$scan_chains chains, $chained of [llength $chain_flops] flops chained, broken: $broken"
+  result scan_chains [expr {[llength $broken] == 0 && [llength $mixed] == 0 && $chained == [llength $chain_flops]}] \
+    "$scan_chains chains, $chained of [llength $chain_flops] flops chained, broken: $broken, off their table clock: $mixed"
 } else {
   puts [format "%-5s %-22s %s" note scan_chains "not stitched yet, so not checked"]
 }

@@ -212,8 +212,11 @@ checks on the RTL, the reset and power-up checks on the RTL (each also on its
 bad input), the flow through global and detailed placement with its own checks (constraints
 read without a warning, no unconstrained endpoint, power grid connected),
 equivalence of the placed netlist with the RTL, the sign-off command's early
-check on the placed layout, and the floorplan and clock gating checks, each
-also seen to fail on a bad layout. It takes about 25 minutes on 4 threads.
+check on the placed layout, the floorplan and scan check (utilization,
+keep-outs, pin sides, macro orientation, routing layers, and the flow's chain
+count and chain table against 16 chains, each on one clock) and the clock
+gating check, each also seen to fail on a bad layout or setting. It takes
+about 25 minutes on 4 threads.
 
 `make route gds views` builds the routed layout, its GDS and the hand-off
 views (LEF, Liberty at SS and FF, netlist, SPEF, constraints) in `build/wme`.
