@@ -19,9 +19,10 @@ check-targets:
 	  ( $(call check_floorplan,$(TARGETS_DEF),$(TARGETS_DIR)/floorplan.log) ) || status=1; \
 	  exit $$status
 
-# Copies of the layout must fail all three: one with the logic cells swapped to SLVT and the parser's
-# ready register clocked from the clk pin ahead of the tree, and one with every SDFHx1 grown to SDFHx4,
-# which changes the pins and so is read by the floorplan check alone.
+# Copies of the layout must fail all three checks: one with the logic cells swapped to SLVT and the parser's
+# ready register clocked from the clk pin ahead of the tree, and one with every SDFHx1 grown to SDFHx4
+# and every INVx1 to INVx13, which changes the pins and so is read by the floorplan check alone. A stitched layout must also
+# fail its chains under a chain table that swaps the clocks of chains 3 and 12.
 check-targets-bad:
 	@test -n "$(TARGETS_DEF)" || { echo "FAIL  no placed or routed layout"; exit 1; }
 	@mkdir -p $(TARGETS_DIR)
@@ -29,12 +30,16 @@ check-targets-bad:
 	  REGISTER="$$register" perl -pe 's/\Q( $$ENV{REGISTER} CLK )\E//; s/^(    - clk \( PIN clk \))/$$1 ( $$ENV{REGISTER} CLK )/; \
 	    s/^(    - \S+ (?:INV|BUF|NAND|NOR|AND|OR|XOR|XNOR|AO|OA)\S*)_ASAP7_75t_L /$$1_ASAP7_75t_SL /' \
 	  $(TARGETS_DEF) > $(TARGETS_DIR)/wme_bad.def
-	sed -e 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /' $(TARGETS_DEF) > $(TARGETS_DIR)/wme_bad_area.def
+	sed -e 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /; s/ INVx1_ASAP7_75t_L / INVx13_ASAP7_75t_L /' $(TARGETS_DEF) > $(TARGETS_DIR)/wme_bad_area.def
 	@( $(call check_targets,$(TARGETS_DIR)/wme_bad.def,$(TARGETS_DIR)/targets_bad.log) ) || true
 	@( $(call check_floorplan,$(TARGETS_DIR)/wme_bad_area.def,$(TARGETS_DIR)/floorplan_bad.log) ) | grep utilization_core || true
+	sed -e 's/^chain 3 clk /chain 3 hclk /; s/^chain 12 hclk /chain 12 clk /' flow/scan_frozen.txt > $(TARGETS_DIR)/scan_frozen_bad.txt
+	@( CHECK_SCAN_TABLE=$(TARGETS_DIR)/scan_frozen_bad.txt $(call check_floorplan,$(TARGETS_DEF),$(TARGETS_DIR)/chains_bad.log) ) | grep -E "scan_(chains|settings)" || true
 	@missed=""; \
 	  for name in slvt_share clk_port_skew; do grep -q "^FAIL  $$name " $(TARGETS_DIR)/targets_bad.log || missed="$$missed $$name"; done; \
 	  grep -q "^FAIL  utilization_core " $(TARGETS_DIR)/floorplan_bad.log || missed="$$missed utilization_core"; \
+	  if grep -q "^note  scan_chains " $(TARGETS_DIR)/chains_bad.log; then echo "note  the layout is not stitched, so the chain clocks are not tried"; \
+	  elif ! grep -q "^FAIL  scan_chains " $(TARGETS_DIR)/chains_bad.log; then missed="$$missed scan_chains"; fi; \
 	  if [ -z "$$missed" ]; then echo "the checks failed the bad layouts, as they must"; \
 	  else echo "the checks passed the bad layouts on:$$missed"; exit 1; fi
 
