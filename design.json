@@ -72,7 +72,8 @@
       "+test=latency +seed=8",
       "+test=misses +seed=9",
       "+test=intra_loop +seed=10",
-      "+test=extremes +seed=11"
+      "+test=extremes +seed=11",
+      "+test=inter_pace +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,9 @@ module wme_tb;
   localparam int CFG_BLOCKS = 21;
   localparam int CFG_LOOP_INTRA_LIMIT = 22;
   localparam int CFG_LOOP_INTER_LIMIT = 23;
+  localparam int CFG_PACE_FIRST = 24;
+  localparam int CFG_PACE_LAST = 25;
+  localparam int CFG_PACE_LIMIT = 26;
   localparam logic [31:0] MAGIC = 32'h574D4554;
 
   // script operations
@@ -1130,6 +1133,20 @@ module wme_tb;
       if (after_inter * 100.0 > real'(config_words[CFG_LOOP_INTER_LIMIT]))
         fail($sformatf("intra block after inter takes %0.2f cycles, over the measured %0.2f",
                        after_inter, real'(config_words[CFG_LOOP_INTER_LIMIT]) / 100.0));
+    end
+    if (figure_flags[2]) begin
+      int first;
+      int last;
+      real pace;
+      first = config_words[CFG_PACE_FIRST];
+      last = config_words[CFG_PACE_LAST];
+      pace = real'(block_time[last] - block_time[first]) / real'(last - first);
+      $display("FIGURE inter_cycles_per_block %0.2f", pace);
+
+      // limit in hundredths of a cycle
+      if (pace * 100.0 > real'(config_words[CFG_PACE_LIMIT]))
+        fail($sformatf("inter blocks %0d to %0d take %0.2f cycles a block, over the limit of %0.2f",
+                       first, last, pace, real'(config_words[CFG_PACE_LIMIT]) / 100.0));
     end
   endfunction
 

@@ -61,6 +61,7 @@ MEM_WORDS = 1 << 17
 # figure selection in the configuration
 FIGURE_CYCLES = 1
 FIGURE_INTRA_LOOP = 2
+FIGURE_INTER_PACE = 4
 
 # window reach in quarter pels: integer part -46..+45 across, -14..+13 down
 REACH_X = (-184, 183)
@@ -297,6 +298,7 @@ class Case:
         self.figures = 0
         self.intra_loop = (0, 0, 0, 0)
         self.loop_limits = (0, 0)
+        self.pace = ()
         self.stray_share = 0.0
         self.stray_rng = random.Random(seed ^ 0x5A5A)
         self.max_cycles = 0
@@ -461,6 +463,9 @@ class Case:
             self.block_count,
             *self.loop_limits,
         ]
+        # pace window and limit, only in cases that measure the pace
+        if self.pace:
+            config += list(self.pace)
         dump("config.hex", [f"{word:08x}" for word in config])
 
 
@@ -1052,6 +1057,32 @@ def run_extremes():
     return case
 
 
+def run_inter_pace():
+    sessions = {0: (20, 4)}
+    case = Case("inter_pace", 1212, layout_for(sessions), sessions, write_latency=128)
+    case.fill_buffers()
+    rng = case.rng
+    tables = typical_tables(rng)
+    case.power_on()
+    case.program(tables)
+    number = rng.randint(0, 0xFFF0)
+
+    def motion(mb_x, mb_y, blk):
+        return rng.randint(-40, 40), rng.randint(-40, 40)
+
+    picture = ws.Picture(0, 0, number, 0, 1, 20, 4)
+    case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    picture = ws.Picture(0, 1, number + 1, 1, 0, 20, 4)
+    case.add_picture(picture, PictureSpec(rng, picture, motion=motion).blocks(), tables)
+
+    # macroblock rows 1 to 3 of the inter picture, against 16.00 cycles a block
+    first = case.pictures[1][3] + 20 * 4
+    case.figures = FIGURE_INTER_PACE
+    case.pace = (first, first + 3 * 20 * 4 - 1, 1600)
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1064,6 +1095,7 @@ RUNS = {
     "misses": run_misses,
     "intra_loop": run_intra_loop,
     "extremes": run_extremes,
+    "inter_pace": run_inter_pace,
 }
 
 
