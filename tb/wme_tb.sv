@@ -165,6 +165,9 @@ module wme_tb;
   logic [127:0] mem [0:MEM_DEPTH-1];
 
   string test = "";
+  string names [$];
+  int case_index = 0;
+  int cases_failed = 0;
   int unsigned seed = 1;
   real period_ns = 0.94118;
   bit loaded = 1'b0;
@@ -292,6 +295,11 @@ module wme_tb;
     $display("run %s: %0d of %0d parser beats sent, %0d of %0d output beats checked, %0d of %0d tiles matched, %0d read bursts, %0d cycles",
              test, par_count, par_total, enc_ptr, enc_total, tile_ptr, tile_total, read_bursts, cycle);
     if (errors > MAX_REPORTED) $display("(%0d more failures not shown)", errors - MAX_REPORTED);
+    if (names.size() > 1) begin
+      $display("case %s: %s", test, errors == 0 ? "PASS" : "FAIL");
+      if (errors != 0) cases_failed++;
+      return;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -306,6 +314,11 @@ module wme_tb;
 
   function automatic bit chance(inout int unsigned state, input int percent);
     return percent > 0 && (next_random(state) % 100) < percent;
+  endfunction
+
+  // a thread that outlives its case leaves the next one alone
+  function automatic bit case_over(input int owner);
+    return finished || owner != case_index;
   endfunction
 
   // beat format: level, sideband, first, header
@@ -932,25 +945,28 @@ module wme_tb;
   // Write responses are held until one is due, then read addresses and write data, and once
   // write data is offered the re-encoder drops ready. rst_n falls while an AHB access waits on
   // the clk domain, so every port has a transfer open.
-  task automatic clk_reset_in_traffic(input int offset_ps, input int limit);
+  task automatic clk_reset_in_traffic(input int offset_ps, input int limit, input int owner);
     int waited;
     hold_response = 1'b1;
     waited = 0;
-    while (b_count == 0 && waited < limit) begin
+    while (b_count == 0 && waited < limit && !case_over(owner)) begin
       @(posedge clk);
       waited++;
     end
+    if (case_over(owner)) return;
     hold_axi = 1'b1;
-    while (!(axw_wvalid && (axr_arvalid || read_count > 0)) && waited < limit) begin
+    while (!(axw_wvalid && (axr_arvalid || read_count > 0)) && waited < limit && !case_over(owner)) begin
       @(posedge clk);
       waited++;
     end
+    if (case_over(owner)) return;
     ready_mode = 0;
     repeat (8) @(posedge clk);
-    while (!ahb_waiting && waited < limit) begin
+    while (!ahb_waiting && waited < limit && !case_over(owner)) begin
       @(posedge clk);
       waited++;
     end
+    if (case_over(owner)) return;
     if (waited >= limit) note("rst_n falls without every port busy");
     clk_reset_pin(1'b0, offset_ps);
     hold_axi = 1'b0;
@@ -1002,14 +1018,14 @@ module wme_tb;
           if ((data & c) !== (b & c))
             fail($sformatf("AHB register %h stayed %h, expected %h under mask %h", a[11:0], data, b, c));
         end
-        OP_WAIT_PAR: while (par_count < int'(a)) @(posedge hclk);
+        OP_WAIT_PAR: while (par_count < int'(a) && !finished) @(posedge hclk);
         OP_HOLD_PAR: begin
           if (a != 32'hFFFFFFFF && par_count > int'(a))
             fail($sformatf("script hold at parser beat %0d came after beat %0d", a, par_count));
           par_limit = (a == 32'hFFFFFFFF) ? 32'h7FFFFFFF : int'(a);
         end
-        OP_WAIT_ENC: while (enc_ptr < int'(a)) @(posedge hclk);
-        OP_WAIT_TILES: while (tile_ptr < int'(a) || b_count > 0) @(posedge hclk);
+        OP_WAIT_ENC: while (enc_ptr < int'(a) && !finished) @(posedge hclk);
+        OP_WAIT_TILES: while ((tile_ptr < int'(a) || b_count > 0) && !finished) @(posedge hclk);
         OP_ENC_MODE: begin
           ready_mode = a;
           ready_stall = b;
@@ -1021,12 +1037,14 @@ module wme_tb;
         end
         OP_WAIT_HCLK: repeat (a) @(posedge hclk);
         OP_CLK_RESET: begin
+          // a reset that comes later belongs to this case alone
           if (c[31]) begin
             fork
               begin
                 automatic int offset = b;
                 automatic int limit = c[15:0];
-                clk_reset_in_traffic(offset, limit);
+                automatic int owner = case_index;
+                clk_reset_in_traffic(offset, limit, owner);
               end
             join_none
           end else if (c != 0) begin
@@ -1035,8 +1053,9 @@ module wme_tb;
                 automatic bit level = a[0];
                 automatic int offset = b;
                 automatic real delay = c / 1000.0;
+                automatic int owner = case_index;
                 #(delay);
-                clk_reset_pin(level, offset);
+                if (!case_over(owner)) clk_reset_pin(level, offset);
               end
             join_none
           end else begin
@@ -1090,10 +1109,11 @@ module wme_tb;
             fail($sformatf("%0d parser beats moved while ENABLE was 0", par_count - held));
         end
         OP_WAIT_DONE: begin
-          while (enc_ptr < enc_total || tile_ptr < tile_total || b_count > 0 || aw_count > 0 || w_count > 0)
+          while ((enc_ptr < enc_total || tile_ptr < tile_total || b_count > 0 || aw_count > 0 || w_count > 0)
+                 && !finished)
             @(posedge hclk);
           repeat (SETTLE_CYCLES) @(posedge clk);
-          report_figures();
+          if (!finished) report_figures();
         end
         default: fail($sformatf("unknown script operation %0d at entry %0d", op, pc));
       endcase
@@ -1155,7 +1175,7 @@ module wme_tb;
   function automatic bit load_case();
     string folder;
     int blocks;
-    if (!$value$plusargs("test=%s", test)) begin
+    if (test == "") begin
       fail("no +test=NAME given");
       return 1'b0;
     end
@@ -1216,11 +1236,11 @@ module wme_tb;
     return 1'b1;
   endfunction
 
-  initial begin
+  // bench state as at power-on, with the random streams seeded again
+  function automatic void restart_bench();
     for (int k = 0; k < TILE_DEPTH; k++) tile_matched[k] = 1'b0;
     for (int k = 0; k < BLOCK_DEPTH; k++) block_time[k] = 0;
     for (int k = 0; k < CONFIG_DEPTH; k++) config_words[k] = '0;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_par = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     random_enc = 32'h7F4A7C15 ^ (seed * 32'hC2B2AE35);
     random_axi = 32'h165667B1 ^ (seed * 32'h27D4EB2F);
@@ -1230,20 +1250,126 @@ module wme_tb;
     if (random_axi == 0) random_axi = 1;
     if (random_data == 0) random_data = 1;
 
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    last_progress = 0;
+    first_error_cycle = -1;
+    par_count = 0;
+    par_limit = 32'h7FFFFFFF;
+    par_taken = 1'b0;
+    first_par_cycle = -1;
+    stall_at = -1;
+    stall_cycles = 0;
+    stall_left = 0;
+    ready_mode = 1;
+    ready_stall = 0;
+    enc_ready_q = 1'b0;
+    enc_ptr = 0;
+    last_enc_cycle = -1;
+    enc_hold = 1'b0;
+    enc_held = '0;
+    ahb_busy = 1'b0;
+    ahb_waiting = 1'b0;
+    data_waits = 0;
+    hold_axi = 1'b0;
+    hold_response = 1'b0;
+    clear_memory_side();
+    read_taken = 1'b0;
+    read_bursts = 0;
+    b_taken = 1'b0;
+    tile_ptr = 0;
+    prev_ar_wait = 1'b0;
+    prev_ar = '0;
+    prev_aw_wait = 1'b0;
+    prev_aw = '0;
+    prev_w_wait = 1'b0;
+    prev_w = '0;
+    cycles_per_block = 0.0;
+  endfunction
+
+  // Both resets fall again and every input returns to its power-on level, so the next case
+  // starts as a run of its own.
+  task automatic power_on_again();
+    loaded = 1'b0;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    par_valid = 1'b0;
+    par_header = 1'b0;
+    par_first = 1'b0;
+    par_level = '0;
+    par_qp = '0;
+    par_intra = 1'b0;
+    par_mode = '0;
+    par_avail = '0;
+    par_mvx = '0;
+    par_mvy = '0;
+    par_mean = '0;
+    enc_ready = 1'b0;
+    axr_arready = 1'b0;
+    axr_rvalid = 1'b0;
+    axr_rdata = '0;
+    axr_rresp = '0;
+    axr_rlast = 1'b0;
+    axw_awready = 1'b0;
+    axw_wready = 1'b0;
+    axw_bvalid = 1'b0;
+    axw_bresp = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // +test takes one case or a comma-separated list, each run from its own power-on
+  initial begin
+    string list;
+    int start;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", list)) list = "";
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > start) names.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    if (names.size() == 0) names.push_back("");
+
     // power-on: both resets fall
     #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
 
-    if (load_case()) begin
-      loaded = 1'b1;
-      $display("run %s, seed %0d: %0d parser beats, %0d output beats, %0d tiles, clk period %0.5f ns",
-               test, seed, par_total, enc_total, tile_total, period_ns);
-      run_script();
-      if (enc_ptr != enc_total) fail($sformatf("script ended with %0d of %0d output beats checked", enc_ptr, enc_total));
-      if (tile_ptr != tile_total) fail($sformatf("script ended with %0d of %0d tiles written", tile_ptr, tile_total));
+    foreach (names[index]) begin
+      if (index > 0) power_on_again();
+      case_index = index;
+      test = names[index];
+      restart_bench();
+      if (load_case()) begin
+        loaded = 1'b1;
+        $display("run %s, seed %0d: %0d parser beats, %0d output beats, %0d tiles, clk period %0.5f ns",
+                 test, seed, par_total, enc_total, tile_total, period_ns);
+        run_script();
+        if (enc_ptr != enc_total) fail($sformatf("script ended with %0d of %0d output beats checked", enc_ptr, enc_total));
+        if (tile_ptr != tile_total) fail($sformatf("script ended with %0d of %0d tiles written", tile_ptr, tile_total));
+      end
+      finish_run();
     end
-    finish_run();
+
+    // a single case has finished the run already
+    if (names.size() > 1) begin
+      $display("%0d cases, %0d failed", names.size(), cases_failed);
+      if (cases_failed == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    end
   end
 
 endmodule
