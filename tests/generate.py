@@ -1083,6 +1083,48 @@ def run_inter_pace():
     return case
 
 
+def refill_gap(name, seed, between, last_size, intra_macroblocks=False):
+    """An inter picture after a run of pictures without inter blocks, which reads the buffer
+    that the last of them writes."""
+    width = max(2, last_size[0])
+    height = max(1, last_size[1])
+    sessions = {0: (width, height)}
+    case = Case(name, seed, layout_for(sessions), sessions, write_latency=128)
+    case.fill_buffers()
+    rng = case.rng
+    tables = typical_tables(rng)
+    case.power_on()
+    case.program(tables)
+    number = rng.randint(0, 0xFFF0)
+
+    picture = ws.Picture(0, 0, number, 1, 0, 2, 1)
+    case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    for k in range(1, between + 1):
+        # P pictures whose macroblocks are all intra send no inter block either
+        p_picture = intra_macroblocks and k % 2 == 0
+        picture = ws.Picture(0, k & 1, number + k, (k - 1) & 1, int(not p_picture), 2, 1)
+        spec = PictureSpec(rng, picture, intra_mbs=range(2) if p_picture else ())
+        case.add_picture(picture, spec.blocks(), tables)
+    picture = ws.Picture(0, 1, number + between + 1, 1, 0, *last_size)
+    case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    # about twice the run, so that a hang ends it early
+    case.max_cycles = 600 * (between + 2) + 10000
+    case.finish()
+    return case
+
+
+def run_refill_gap_16():
+    return refill_gap("refill_gap_16", 1313, 15, (2, 1))
+
+
+def run_refill_gap_32():
+    return refill_gap("refill_gap_32", 1414, 31, (2, 1), intra_macroblocks=True)
+
+
+def run_refill_gap_resized():
+    return refill_gap("refill_gap_resized", 1515, 15, (3, 2))
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1096,6 +1138,9 @@ RUNS = {
     "intra_loop": run_intra_loop,
     "extremes": run_extremes,
     "inter_pace": run_inter_pace,
+    "refill_gap_16": run_refill_gap_16,
+    "refill_gap_32": run_refill_gap_32,
+    "refill_gap_resized": run_refill_gap_resized,
 }
 
 
