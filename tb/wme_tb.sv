@@ -432,6 +432,18 @@ module wme_tb;
       fail($sformatf("AXI read at %h of %0d beats is outside every difference buffer", address, beats));
       return;
     end
+
+    // a tile is read only once its write has its response
+    begin
+      int open;
+      open = 0;
+      for (int k = 0; k < aw_count; k++)
+        if (aw_address[(aw_head + k) % ADDRESS_QUEUE][31:8] == address[31:8]) open++;
+      for (int k = 0; k < b_count; k++)
+        if (b_address[(b_head + k) % RESPONSE_QUEUE][31:8] == address[31:8]) open++;
+      if (open > 0)
+        fail($sformatf("AXI read at %h of a tile with %0d writes still waiting for their response", address, open));
+    end
     if (read_count + beats > READ_QUEUE) begin
       fail("AXI read model overflow: too many beats outstanding");
       return;

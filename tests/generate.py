@@ -1125,6 +1125,26 @@ def run_refill_gap_resized():
     return refill_gap("refill_gap_resized", 1515, 15, (3, 2))
 
 
+def run_slow_write_responses():
+    # sixteen one-tile pictures wait for their responses, as many as the write master keeps open
+    sessions = {0: (1, 1)}
+    case = Case("slow_write_responses", 1616, layout_for(sessions), sessions,
+                write_latency=30000)
+    case.fill_buffers()
+    rng = case.rng
+    tables = typical_tables(rng)
+    case.power_on()
+    case.program(tables)
+    number = rng.randint(0, 0xFFF0)
+    for k in range(17):
+        picture = ws.Picture(0, k & 1, number + k, k & 1, int(k < 16), 1, 1)
+        case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    # the last tile's response alone comes about 65,000 cycles in
+    case.max_cycles = 100000
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1141,6 +1161,7 @@ RUNS = {
     "refill_gap_16": run_refill_gap_16,
     "refill_gap_32": run_refill_gap_32,
     "refill_gap_resized": run_refill_gap_resized,
+    "slow_write_responses": run_slow_write_responses,
 }
 
 
