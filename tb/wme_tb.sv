@@ -68,6 +68,7 @@ module wme_tb;
   localparam int OP_CUT_WRITE = 21;
   localparam int OP_READ_ONE_OF = 22;
   localparam int OP_PAUSE_CHECK = 23;
+  localparam int OP_PAUSE_WATCH = 24;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -227,6 +228,7 @@ module wme_tb;
   int data_waits = 0;
   bit hold_axi = 1'b0;
   bit hold_response = 1'b0;
+  bit paused = 1'b0;
 
   // AXI read model
   localparam int READ_QUEUE = 4096;
@@ -585,12 +587,14 @@ module wme_tb;
       par_taken = 1'b0;
       if (par_valid && par_ready) begin
         if (quiet) fail($sformatf("parser beat %0d transferred while the block was in reset or not yet enabled", par_count));
+        if (paused) fail($sformatf("parser beat %0d transferred while ENABLE was 0", par_count));
         if (first_par_cycle < 0) first_par_cycle = cycle;
         par_count++;
         par_taken = 1'b1;
         last_progress = cycle;
       end
       if (quiet && par_ready) fail("par_ready high while the block was in reset or not yet enabled");
+      if (paused && par_ready) fail("par_ready high while ENABLE was 0");
       if (quiet && enc_valid) fail("enc_valid high while the block was in reset or not yet enabled");
 
       // re-encoder, whose registered ready qualifies the transfer
@@ -872,7 +876,10 @@ module wme_tb;
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             input logic [2:0] size, output bit error, output logic [31:0] data);
     ahb_busy = 1'b1;
-    if (write && address == REG_CTRL && value[0]) quiet = 1'b0;
+    if (write && address == REG_CTRL && value[0]) begin
+      quiet = 1'b0;
+      paused = 1'b0;
+    end
     ahb_address(write, address, size);
     @(negedge hclk);
     ahb_hsel = 1'b0;
@@ -1120,6 +1127,12 @@ module wme_tb;
           if (par_count != held)
             fail($sformatf("%0d parser beats moved while ENABLE was 0", par_count - held));
         end
+        // par_ready stays low from here until software sets ENABLE again
+        OP_PAUSE_WATCH: begin
+          paused = 1'b1;
+          note($sformatf("ENABLE is 0 from here, with enc_ready %0d and %0d cycles of its stall left",
+                         enc_ready, stall_left));
+        end
         OP_WAIT_DONE: begin
           while ((enc_ptr < enc_total || tile_ptr < tile_total || b_count > 0 || aw_count > 0 || w_count > 0)
                  && !finished)
@@ -1286,6 +1299,7 @@ module wme_tb;
     data_waits = 0;
     hold_axi = 1'b0;
     hold_response = 1'b0;
+    paused = 1'b0;
     clear_memory_side();
     read_taken = 1'b0;
     read_bursts = 0;

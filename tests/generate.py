@@ -51,6 +51,7 @@ OP_SIZE_ERR = 20
 OP_CUT_WRITE = 21
 OP_READ_ONE_OF = 22
 OP_PAUSE_CHECK = 23
+OP_PAUSE_WATCH = 24
 
 ENC_HIGH = 1
 
@@ -1145,6 +1146,29 @@ def run_slow_write_responses():
     return case
 
 
+def run_pause_in_stall():
+    sessions = {3: (6, 2)}
+    case = Case("pause_in_stall", 1717, layout_for(sessions), sessions)
+    case.fill_buffers()
+    tables = typical_tables(case.rng)
+    case.power_on()
+    case.program(tables)
+    mixed_pictures(case, [3, 3], tables)
+
+    # ENABLE falls about 20 cycles into a 100-cycle stall that starts as a beat moves
+    beat = case.pictures[1][0] + 1 + 16 * 5 + 3
+    case.op(OP_STALL_AT_PAR, beat, 100)
+    case.op(OP_WAIT_PAR, beat + 1)
+    case.op(OP_WAIT_HCLK, 6)
+    case.op(OP_WRITE, CTRL, 0)
+    case.op(OP_PAUSE_WATCH)
+    case.op(OP_WAIT_HCLK, 120)
+    case.op(OP_READ, CTRL, 0, ENABLE)
+    case.op(OP_WRITE, CTRL, ENABLE)
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1162,6 +1186,7 @@ RUNS = {
     "refill_gap_32": run_refill_gap_32,
     "refill_gap_resized": run_refill_gap_resized,
     "slow_write_responses": run_slow_write_responses,
+    "pause_in_stall": run_pause_in_stall,
 }
 
 
