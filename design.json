@@ -73,7 +73,7 @@
       "+test=misses +seed=9",
       "+test=intra_loop +seed=10",
       "+test=extremes +seed=11",
-      "+test=inter_pace,refill_gap_16,refill_gap_32,refill_gap_resized,slow_write_responses,pause_in_stall +seed=12"
+      "+test=inter_pace,refill_gap_16,refill_gap_32,refill_gap_3x2,write_latency,pause_in_stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1122,14 +1122,14 @@ def run_refill_gap_32():
     return refill_gap("refill_gap_32", 1414, 31, (2, 1), intra_macroblocks=True)
 
 
-def run_refill_gap_resized():
-    return refill_gap("refill_gap_resized", 1515, 15, (3, 2))
+def run_refill_gap_3x2():
+    return refill_gap("refill_gap_3x2", 1515, 15, (3, 2))
 
 
-def run_slow_write_responses():
+def run_write_latency():
     # sixteen one-tile pictures wait for their responses, as many as the write master keeps open
     sessions = {0: (1, 1)}
-    case = Case("slow_write_responses", 1616, layout_for(sessions), sessions,
+    case = Case("write_latency", 1616, layout_for(sessions), sessions,
                 write_latency=30000)
     case.fill_buffers()
     rng = case.rng
@@ -1184,8 +1184,8 @@ RUNS = {
     "inter_pace": run_inter_pace,
     "refill_gap_16": run_refill_gap_16,
     "refill_gap_32": run_refill_gap_32,
-    "refill_gap_resized": run_refill_gap_resized,
-    "slow_write_responses": run_slow_write_responses,
+    "refill_gap_3x2": run_refill_gap_3x2,
+    "write_latency": run_write_latency,
     "pause_in_stall": run_pause_in_stall,
 }
 
