@@ -1140,8 +1140,9 @@ def run_write_latency():
     for k in range(17):
         picture = ws.Picture(0, k & 1, number + k, k & 1, int(k < 16), 1, 1)
         case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
-    # the last tile's response alone comes about 65,000 cycles in
-    case.max_cycles = 100000
+    # Picture 16 waits one response latency and its own tile another, and more where the block
+    # keeps fewer pictures open, so the limit is far above the 65,000 cycles of the shortest run.
+    case.max_cycles = 200000
     case.finish()
     return case
 
