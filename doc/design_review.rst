@@ -24,7 +24,10 @@ gating sections, the interface document's stream section and the proposed
 enables. That review's own notes were not kept, so the severities of rows 31
 to 36 were given again when the rows were written, from the failing case.
 Row 37 was found when the gated layout's scan chains were traced against
-release 1.2's before its release run.
+release 1.2's before its release run. Rows 38 to 41 are faults of release
+1.3's RTL, and each has a testbench case that fails on that RTL. The cases
+share one run, which takes a comma-separated list of cases and starts each
+from its own power-on.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +457,44 @@ release 1.2's before its release run.
        ahead of its ``scan_out`` buffer. ``scan-shift`` compares every chain
        with the table.
      - ``scan-shift``, ``scan-shift-bad``
+   * - 38
+     - RTL
+     - An inter picture 16 or 32 pictures after the last picture with inter
+       blocks carries the same 4-bit picture number, and the fetch unit sees
+       only inter blocks, so it takes the new picture for its current one. The
+       picture waits for no earlier write, keeps the old base, size and parity
+       and refills nothing. A 2x1 picture predicts from the old window, and a
+       3x2 picture hangs after five blocks.
+     - high
+     - The fetch unit ends its picture once that picture is written, so the
+       next inter picture starts anew whatever came between.
+     - refill_gap_16, refill_gap_32, refill_gap_3x2
+   * - 39
+     - RTL
+     - With 16 one-macroblock pictures waiting for their write responses
+       (30,000 cycles each), the written count p - 16 equals picture p's 4-bit
+       number, and p's first refill reads the tile that picture p - 1 has
+       still to write.
+     - high
+     - The ingress holds a header while 15 pictures are begun and not
+       written, so the 4-bit numbers compare exactly.
+     - write_latency
+   * - 40
+     - RTL
+     - ``CTRL`` = 0 written during a re-encoder stall leaves the registered
+       ``par_ready`` at 1, because it loads only while the stream runs. When
+       the stall ends, ``par_ready`` is high for one cycle and a beat moves
+       while ``ENABLE`` is 0.
+     - medium
+     - The registered ready also loads during a stall once ``ENABLE`` is 0.
+     - pause_in_stall
+   * - 41
+     - RTL
+     - A steady inter stream leaves a block every 19 cycles against 16. The
+       inverse and forward transforms start a loading slot only in the cycle
+       that ends the previous one, and the next block's first row usually
+       comes a cycle later, so a whole slot is lost every other block.
+     - medium
+     - Open in the RTL. The pace must reach 16.00 cycles a block with the
+       intra loop within its measured 52 and 54 cycles.
+     - inter_pace (``FIGURE inter_cycles_per_block``, limit 16.00)
