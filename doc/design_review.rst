@@ -495,6 +495,9 @@ from its own power-on.
        that ends the previous one, and the next block's first row usually
        comes a cycle later, so a whole slot is lost every other block.
      - medium
-     - Open in the RTL. The pace must reach 16.00 cycles a block with the
-       intra loop within its measured 52 and 54 cycles.
+     - In both transforms old rows leave on any shift until the next
+       block's first row, and the forward transform starts its column read
+       as soon as a bank is full, so a block never waits for an unloading
+       slot. With the prediction ring full, the reconstruction takes the
+       next block's P rows as the slot being written frees them.
      - inter_pace (``FIGURE inter_cycles_per_block``, limit 16.00)
