@@ -110,7 +110,10 @@ the block does not track which picture wrote which buffer, so the fetch unit
 holds the first window refill of picture p until the write master
 reports every earlier picture written (``written_pictures`` has reached p).
 This drains the pipeline at every picture start. The rate section below counts
-the cost.
+the cost. Picture numbers and the written count are 4 bits wide, so the ingress
+holds a header while 15 pictures are begun and not yet written. With at most 15
+pictures in flight, a picture's number equals the written count only when every
+earlier picture is written.
 
 Shadow tables and commit
 ------------------------

@@ -193,6 +193,7 @@ module wme
   logic [6:0] delay_address;
   logic [63:0] delay_data;
   logic delay_free;
+  logic [3:0] written_pictures;
 
   wme_ingress u_ingress (
     .clk(clk),
@@ -204,6 +205,7 @@ module wme
     .enable(enable),
     .commit_request(commit_request),
     .commit_taken(commit_taken),
+    .written_pictures(written_pictures),
     .par_valid(par_valid),
     .par_ready(par_ready),
     .par_header(par_header),
@@ -308,7 +310,6 @@ module wme
   block_t fetch_block;
   logic fetch_miss;
   logic [3:0] window_mb_done;
-  logic [3:0] written_pictures;
 
   wme_fetch u_fetch (
     .clk(clk),

@@ -23,6 +23,7 @@ module wme_ingress
   input  logic enable,
   input  logic commit_request,
   output logic commit_taken,
+  input  logic [3:0] written_pictures,
 
   input  logic par_valid,
   output logic par_ready,
@@ -110,6 +111,7 @@ module wme_ingress
   logic [3:0] port_beat;
   logic [63:0] port_level;
   sideband_t port_side;
+  logic port_go;
   logic port_push;
   logic port_start;
 
@@ -154,6 +156,8 @@ module wme_ingress
   logic push_header;
   logic push_start;
   logic push_level;
+  logic [3:0] pictures_open;
+  logic pictures_full;
 
   always_comb begin
     started.picture = picture;
@@ -166,13 +170,21 @@ module wme_ingress
     started.seq = next_seq;
   end
 
+  // A header waits while 15 pictures are begun and not yet written. The fetch unit compares
+  // 4-bit picture numbers against the written count, which is exact only with at most 15 in flight.
+  assign pictures_open = picture_seq + 4'd1 - written_pictures;
+  assign pictures_full = (pictures_open == 4'd15);
+
   assign port_start = !port_header & (port_beat == 4'd0);
   assign slot_free = occupancy != 4'd8;
   assign descriptor_free = port_side.intra ? !intra_valid : !inter_valid;
-  assign port_push = port_valid & level_room & (!port_start | (slot_free & descriptor_free));
+  // The header hold stays off push_start and push_level, which keeps written_pictures, a wire
+  // from the write master, off the block and slot paths.
+  assign port_go = port_valid & level_room & (!port_start | (slot_free & descriptor_free));
+  assign port_push = port_go & !(port_header & pictures_full);
   assign push_header = port_push & port_header;
-  assign push_start = port_push & port_start;
-  assign push_level = port_push & !port_header;
+  assign push_start = port_go & port_start;
+  assign push_level = port_go & !port_header;
 
   // picture, block position and descriptors
   // The block gate opens for every header and block start, so the picture and the descriptors keep
@@ -360,6 +372,7 @@ module wme_ingress
   // registered par_ready, decided from the state after this edge
   logic port_valid_next;
   logic port_start_next;
+  logic port_header_next;
   logic port_intra_next;
   logic [3:0] occupancy_next;
   logic start_ok_next;
@@ -369,15 +382,19 @@ module wme_ingress
     port_valid_next = (par_take & arrive_keep) | (port_valid & !port_push);
     if (par_take) begin
       port_start_next = arrive_start;
+      port_header_next = arrive_header;
       port_intra_next = par_intra;
     end else begin
       port_start_next = port_start;
+      port_header_next = port_header;
       port_intra_next = port_side.intra;
     end
     occupancy_next = occupancy + {3'd0, push_start} - {3'd0, delay_free};
     start_ok_next = (occupancy_next != 4'd8) & (port_intra_next ? !intra_valid_next : !inter_valid_next);
+    // A header may wait once 14 pictures are open, as one more can begin at this edge.
     ready_next = enable & !rst & !(level_skid_valid_next & port_valid_next)
-               & !(port_valid_next & port_start_next & !start_ok_next);
+               & !(port_valid_next & port_start_next & !start_ok_next)
+               & !(port_valid_next & port_header_next & (pictures_open[3:1] == 3'b111));
   end
 
   always_ff @(posedge clk) begin
