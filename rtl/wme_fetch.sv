@@ -415,6 +415,10 @@ module wme_fetch
         base_busy <= 1'b0;
         picture_active <= 1'b1;
       end
+    end else if (picture_active && written_pictures != current_seq) begin
+      // The picture ends once it is written, so a later head whose 4-bit
+      // number has wrapped round to current_seq still starts a new picture.
+      picture_active <= 1'b0;
     end
   end
 
