@@ -397,10 +397,12 @@ module wme_ingress
                & !(port_valid_next & port_header_next & (pictures_open[3:1] == 3'b111));
   end
 
+  // The ready also clears during a stall once ENABLE is 0, or it would rise again with
+  // run_parser when the stall ends.
   always_ff @(posedge clk) begin
     if (!reset_n_async) begin
       par_ready_q <= 1'b0;
-    end else if (run) begin
+    end else if (run || !enable) begin
       par_ready_q <= ready_next;
     end
   end
