@@ -72,7 +72,8 @@
       "+test=latency +seed=8",
       "+test=misses +seed=9",
       "+test=intra_loop +seed=10",
-      "+test=extremes +seed=11"
+      "+test=extremes +seed=11",
+      "+test=inter_pace,refill_gap_16,refill_gap_32,refill_gap_3x2,write_latency,pause_in_stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
