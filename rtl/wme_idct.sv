@@ -67,9 +67,10 @@ module wme_idct
   logic advance;
   logic take;
   logic shift;
+  logic flip;
   logic first_row;
-  logic [2:0] step;
-  logic loading;
+  logic [2:0] load_count;
+  logic [2:0] unload_column;
   logic unloading;
   logic row_valid;
   logic mode;
@@ -81,9 +82,10 @@ module wme_idct
   logic output_clock;
 
   assign advance = ~residual_valid | residual_ready;
-  assign scaled_ready = advance & (loading | step == 3'd7);
+  assign scaled_ready = advance;
   assign take = scaled_valid & scaled_ready;
-  assign shift = loading ? row_valid : unloading;
+  assign shift = row_valid | (unloading & load_count == 3'd0);
+  assign flip = row_valid & load_count == 3'd7;
   assign first_row = scaled_row == 3'd0;
 
   wme_clock_gate u_control_gate (
@@ -121,33 +123,32 @@ module wme_idct
     .gclk(output_clock)
   );
 
-  // slot control
-  // A slot is eight shifts. A loading slot shifts only when the row for its step is held, and the
-  // previous block's columns leave on the same shifts. Without a new block the columns leave alone,
-  // and a block that arrives meanwhile waits for the slot to end.
+  // transpose control
+  // Each shift takes the held row, if any, and sends out the oldest column of the previous block
+  // while one is left. Those columns shift out alone only until the next block's first row enters,
+  // and from then on the transpose shifts for rows alone, so that after the eighth row it holds
+  // exactly the new block whatever the gap before it.
   always_ff @(posedge control_clock) begin
     if (rst) begin
-      step <= 3'd7;
-      loading <= 1'b0;
+      load_count <= 3'd0;
+      unload_column <= 3'd0;
       unloading <= 1'b0;
       row_valid <= 1'b0;
       mode <= 1'b0;
       column_valid <= 1'b0;
       residual_valid <= 1'b0;
     end else begin
-      if (loading & ~row_valid) begin
-        row_valid <= take;
-      end else if (step != 3'd7) begin
-        step <= step + 3'd1;
-        row_valid <= take;
-      end else begin
-        step <= (take | loading) ? 3'd0 : 3'd7;
-        loading <= take;
-        unloading <= loading;
-        row_valid <= take;
+      row_valid <= take;
+      if (row_valid) begin
+        load_count <= load_count + 3'd1;
       end
-      if (shift & step == 3'd7) begin
+      if (flip) begin
         mode <= ~mode;
+        unloading <= 1'b1;
+        unload_column <= 3'd0;
+      end else if (shift & unloading) begin
+        unloading <= unload_column != 3'd7;
+        unload_column <= unload_column + 3'd1;
       end
       column_valid <= unloading & shift;
       residual_valid <= column_valid;
@@ -224,7 +225,7 @@ module wme_idct
   end
 
   always_ff @(posedge control_clock) begin
-    if (advance & loading & row_valid & step == 3'd7) begin
+    if (advance & flip) begin
       unload_block <= row_block;
     end
   end
@@ -245,7 +246,7 @@ module wme_idct
 
   always_ff @(posedge column_clock) begin
     column_block <= unload_block;
-    column_index <= step;
+    column_index <= unload_column;
     for (int index = 0; index < 8; index++) begin
       column_half[index] <= column_half_word_t'(column_first[index]);
     end
