@@ -126,9 +126,6 @@ module wme_fdct
 
   // engine signals used by the banks
   logic advance;
-  logic [2:0] step;
-  logic loading;
-  logic unloading;
   logic read_bank;
   logic read_start;
   logic read_column_valid;
@@ -218,10 +215,9 @@ module wme_fdct
   work_row_t column_in;
 
   assign read_ready = bank_full[read_bank] | (take_last & fill_bank == read_bank);
-  assign read_start = step == 3'd7 & read_ready;
-  assign read_column_valid = read_start | (loading & step != 3'd7);
-  assign read_column = step + 3'd1;
-  assign read_last = advance & loading & step == 3'd6;
+  assign read_start = read_column == 3'd0 & read_ready;
+  assign read_column_valid = read_start | read_column != 3'd0;
+  assign read_last = advance & read_column == 3'd7;
 
   always_comb begin
     for (int row = 0; row < 7; row++) begin
@@ -236,6 +232,11 @@ module wme_fdct
 
   // stall and engine clocks
   logic shift;
+  logic flip;
+  logic vertical_valid;
+  logic [2:0] load_count;
+  logic [2:0] unload_row;
+  logic unloading;
   logic mode;
   logic horizontal_valid;
   logic control_clock;
@@ -245,7 +246,8 @@ module wme_fdct
   logic output_clock;
 
   assign advance = ~coef_valid | coef_ready;
-  assign shift = loading | unloading;
+  assign shift = vertical_valid | (unloading & load_count == 3'd0);
+  assign flip = vertical_valid & load_count == 3'd7;
 
   wme_clock_gate u_control_gate (
     .clk(clk),
@@ -270,7 +272,7 @@ module wme_fdct
 
   wme_clock_gate u_horizontal_gate (
     .clk(clk),
-    .enable(run & advance & unloading),
+    .enable(run & advance & unloading & shift),
     .test_enable(scan_en),
     .gclk(horizontal_clock)
   );
@@ -282,33 +284,42 @@ module wme_fdct
     .gclk(output_clock)
   );
 
-  // slot control
-  // A slot is eight shifts of the transpose: the columns of one block load while the rows of the
-  // previous block leave. A slot that loads always runs back to back because the bank is full.
+  // transpose control
+  // Each shift takes the vertical result, if any, and sends out the oldest row of the previous
+  // block while one is left. Those rows shift out alone only until the next block's first column
+  // enters, and from then on the transpose shifts for columns alone, so that after the eighth
+  // column it holds exactly the new block whatever the gap before it.
   always_ff @(posedge control_clock) begin
     if (rst) begin
-      step <= 3'd7;
-      loading <= 1'b0;
+      read_column <= 3'd0;
+      read_bank <= 1'b0;
+      vertical_valid <= 1'b0;
+      load_count <= 3'd0;
+      unload_row <= 3'd0;
       unloading <= 1'b0;
       mode <= 1'b0;
-      read_bank <= 1'b0;
       horizontal_valid <= 1'b0;
       coef_valid <= 1'b0;
     end else begin
-      if (step != 3'd7) begin
-        step <= step + 3'd1;
-      end else begin
-        step <= (read_start | loading) ? 3'd0 : 3'd7;
-        loading <= read_start;
-        unloading <= loading;
+      if (read_column_valid) begin
+        read_column <= read_column + 3'd1;
       end
-      if (shift & step == 3'd7) begin
-        mode <= ~mode;
-      end
-      if (loading & step == 3'd6) begin
+      if (read_column == 3'd7) begin
         read_bank <= ~read_bank;
       end
-      horizontal_valid <= unloading;
+      vertical_valid <= read_column_valid;
+      if (vertical_valid) begin
+        load_count <= load_count + 3'd1;
+      end
+      if (flip) begin
+        mode <= ~mode;
+        unloading <= 1'b1;
+        unload_row <= 3'd0;
+      end else if (shift & unloading) begin
+        unloading <= unload_row != 3'd7;
+        unload_row <= unload_row + 3'd1;
+      end
+      horizontal_valid <= unloading & shift;
       coef_valid <= horizontal_valid;
     end
   end
@@ -382,7 +393,7 @@ module wme_fdct
   end
 
   always_ff @(posedge control_clock) begin
-    if (advance & loading & step == 3'd7) begin
+    if (advance & flip) begin
       unload_block <= load_block;
     end
   end
@@ -403,7 +414,7 @@ module wme_fdct
 
   always_ff @(posedge horizontal_clock) begin
     horizontal_block <= unload_block;
-    horizontal_row <= step;
+    horizontal_row <= unload_row;
     for (int index = 0; index < 12; index++) begin
       horizontal_half[index] <= horizontal_half_word_t'(row_first[index]);
     end
