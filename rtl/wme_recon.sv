@@ -75,12 +75,18 @@ module wme_recon
   logic [INDEX_BITS-1:0] pred_index;
   logic [INDEX_BITS-1:0] column_index;
   logic [INDEX_BITS-1:0] write_index;
+  logic [2:0] write_row;
+  logic ring_full;
 
   assign pred_index = pred_pointer[INDEX_BITS-1:0];
   assign column_index = column_pointer[INDEX_BITS-1:0];
   assign write_index = write_pointer[INDEX_BITS-1:0];
 
-  assign pred_ready = (pred_pointer ^ write_pointer) != {1'b1, INDEX_BITS'(0)};
+  // With the ring full, P row r of the next block enters the slot being written once row r has been
+  // written out, which lets four slots keep the inter pace. The test takes the registered row count
+  // alone, to keep the write master's ready out of this path.
+  assign ring_full = (pred_pointer ^ write_pointer) == {1'b1, INDEX_BITS'(0)};
+  assign pred_ready = ~ring_full | pred_row < write_row;
   assign residual_ready = column_pointer != pred_pointer;
 
   logic pred_take;
@@ -185,7 +191,6 @@ module wme_recon
   end
 
   // write-back of finished blocks, one row a cycle
-  logic [2:0] write_row;
   logic [4:0] tiles_filled;
   logic [4:0] tiles_held;
   block_t write_block;
