@@ -172,12 +172,14 @@ module tb;
   int aw_percent = 50;
   int w_percent = 50;
   int response_delay = 10;
+  int slow_response;
   int error_percent;
   int slow_rates [3] = '{5, 50, 100};
 
   initial begin
     if (!$value$plusargs("run=%d", run_percent)) run_percent = 80;
     if (!$value$plusargs("error=%d", error_percent)) error_percent = 5;
+    if (!$value$plusargs("slow_response=%d", slow_response)) slow_response = 40;
   end
 
   // gated-side bench state
@@ -313,7 +315,7 @@ module tb;
     if (cycle % PHASE == PHASE / 2) begin
       aw_percent = slow_rates[$urandom_range(2)];
       w_percent = slow_rates[$urandom_range(2)];
-      response_delay = ($urandom_range(1) == 0) ? 0 : 40;
+      response_delay = ($urandom_range(1) == 0) ? 0 : slow_response;
     end
     if (write_error) begin
       error_pulses++;
