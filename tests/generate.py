@@ -51,6 +51,7 @@ OP_SIZE_ERR = 20
 OP_CUT_WRITE = 21
 OP_READ_ONE_OF = 22
 OP_PAUSE_CHECK = 23
+OP_PAUSE_WATCH = 24
 
 ENC_HIGH = 1
 
@@ -61,6 +62,7 @@ MEM_WORDS = 1 << 17
 # figure selection in the configuration
 FIGURE_CYCLES = 1
 FIGURE_INTRA_LOOP = 2
+FIGURE_INTER_PACE = 4
 
 # window reach in quarter pels: integer part -46..+45 across, -14..+13 down
 REACH_X = (-184, 183)
@@ -297,6 +299,7 @@ class Case:
         self.figures = 0
         self.intra_loop = (0, 0, 0, 0)
         self.loop_limits = (0, 0)
+        self.pace = ()
         self.stray_share = 0.0
         self.stray_rng = random.Random(seed ^ 0x5A5A)
         self.max_cycles = 0
@@ -461,6 +464,9 @@ class Case:
             self.block_count,
             *self.loop_limits,
         ]
+        # pace window and limit, only in cases that measure the pace
+        if self.pace:
+            config += list(self.pace)
         dump("config.hex", [f"{word:08x}" for word in config])
 
 
@@ -1052,6 +1058,118 @@ def run_extremes():
     return case
 
 
+def run_inter_pace():
+    sessions = {0: (20, 4)}
+    case = Case("inter_pace", 1212, layout_for(sessions), sessions, write_latency=128)
+    case.fill_buffers()
+    rng = case.rng
+    tables = typical_tables(rng)
+    case.power_on()
+    case.program(tables)
+    number = rng.randint(0, 0xFFF0)
+
+    def motion(mb_x, mb_y, blk):
+        return rng.randint(-40, 40), rng.randint(-40, 40)
+
+    picture = ws.Picture(0, 0, number, 0, 1, 20, 4)
+    case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    picture = ws.Picture(0, 1, number + 1, 1, 0, 20, 4)
+    case.add_picture(picture, PictureSpec(rng, picture, motion=motion).blocks(), tables)
+
+    # macroblock rows 1 to 3 of the inter picture, against 16.00 cycles a block
+    first = case.pictures[1][3] + 20 * 4
+    case.figures = FIGURE_INTER_PACE
+    case.pace = (first, first + 3 * 20 * 4 - 1, 1600)
+    case.finish()
+    return case
+
+
+def refill_gap(name, seed, between, last_size, intra_macroblocks=False):
+    """An inter picture after a run of pictures without inter blocks, which reads the buffer
+    that the last of them writes."""
+    width = max(2, last_size[0])
+    height = max(1, last_size[1])
+    sessions = {0: (width, height)}
+    case = Case(name, seed, layout_for(sessions), sessions, write_latency=128)
+    case.fill_buffers()
+    rng = case.rng
+    tables = typical_tables(rng)
+    case.power_on()
+    case.program(tables)
+    number = rng.randint(0, 0xFFF0)
+
+    picture = ws.Picture(0, 0, number, 1, 0, 2, 1)
+    case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    for k in range(1, between + 1):
+        # P pictures whose macroblocks are all intra send no inter block either
+        p_picture = intra_macroblocks and k % 2 == 0
+        picture = ws.Picture(0, k & 1, number + k, (k - 1) & 1, int(not p_picture), 2, 1)
+        spec = PictureSpec(rng, picture, intra_mbs=range(2) if p_picture else ())
+        case.add_picture(picture, spec.blocks(), tables)
+    picture = ws.Picture(0, 1, number + between + 1, 1, 0, *last_size)
+    case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    # about twice the run, so that a hang ends it early
+    case.max_cycles = 600 * (between + 2) + 10000
+    case.finish()
+    return case
+
+
+def run_refill_gap_16():
+    return refill_gap("refill_gap_16", 1313, 15, (2, 1))
+
+
+def run_refill_gap_32():
+    return refill_gap("refill_gap_32", 1414, 31, (2, 1), intra_macroblocks=True)
+
+
+def run_refill_gap_3x2():
+    return refill_gap("refill_gap_3x2", 1515, 15, (3, 2))
+
+
+def run_write_latency():
+    # sixteen one-tile pictures wait for their responses, as many as the write master keeps open
+    sessions = {0: (1, 1)}
+    case = Case("write_latency", 1616, layout_for(sessions), sessions,
+                write_latency=30000)
+    case.fill_buffers()
+    rng = case.rng
+    tables = typical_tables(rng)
+    case.power_on()
+    case.program(tables)
+    number = rng.randint(0, 0xFFF0)
+    for k in range(17):
+        picture = ws.Picture(0, k & 1, number + k, k & 1, int(k < 16), 1, 1)
+        case.add_picture(picture, PictureSpec(rng, picture).blocks(), tables)
+    # Picture 16 waits one response latency and its own tile another, and more where the block
+    # keeps fewer pictures open, so the limit is far above the 65,000 cycles of the shortest run.
+    case.max_cycles = 200000
+    case.finish()
+    return case
+
+
+def run_pause_in_stall():
+    sessions = {3: (6, 2)}
+    case = Case("pause_in_stall", 1717, layout_for(sessions), sessions)
+    case.fill_buffers()
+    tables = typical_tables(case.rng)
+    case.power_on()
+    case.program(tables)
+    mixed_pictures(case, [3, 3], tables)
+
+    # ENABLE falls about 20 cycles into a 100-cycle stall that starts as a beat moves
+    beat = case.pictures[1][0] + 1 + 16 * 5 + 3
+    case.op(OP_STALL_AT_PAR, beat, 100)
+    case.op(OP_WAIT_PAR, beat + 1)
+    case.op(OP_WAIT_HCLK, 6)
+    case.op(OP_WRITE, CTRL, 0)
+    case.op(OP_PAUSE_WATCH)
+    case.op(OP_WAIT_HCLK, 120)
+    case.op(OP_READ, CTRL, 0, ENABLE)
+    case.op(OP_WRITE, CTRL, ENABLE)
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -1064,6 +1182,12 @@ RUNS = {
     "misses": run_misses,
     "intra_loop": run_intra_loop,
     "extremes": run_extremes,
+    "inter_pace": run_inter_pace,
+    "refill_gap_16": run_refill_gap_16,
+    "refill_gap_32": run_refill_gap_32,
+    "refill_gap_3x2": run_refill_gap_3x2,
+    "write_latency": run_write_latency,
+    "pause_in_stall": run_pause_in_stall,
 }
 
 
