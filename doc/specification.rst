@@ -113,7 +113,9 @@ This drains the pipeline at every picture start. The rate section below counts
 the cost. Picture numbers and the written count are 4 bits wide, so the ingress
 holds a header while 15 pictures are begun and not yet written. With at most 15
 pictures in flight, a picture's number equals the written count only when every
-earlier picture is written.
+earlier picture is written. Only inter blocks reach the fetch unit, so it ends
+its current picture once that picture is written, and the next inter block
+starts a new picture whatever pictures without inter blocks came between.
 
 Shadow tables and commit
 ------------------------
@@ -209,6 +211,16 @@ count that meets the rate, and the only one that gains from its width.
 Row starts cost nothing in steady state. The window holds its tile columns in a
 ring, and the refills for the first seven columns of the next row run under the
 last seven macroblocks of the current one.
+
+The ``inter_pace`` case of the testbench checks the steady inter pace on a 20x4
+inter picture after an intra picture, with the parser and every ready never
+holding back: its rows 1 to 3 must take at most 16.00 cycles a block. Both
+transforms keep that pace because a block never waits for the previous one to
+leave. The transpose shifts the old block's columns out alone only until the
+new block's first row enters, and from then on shifts with the rows, so after
+the eighth row it holds the new block whatever the gap before it. With its four
+prediction slots full, the reconstruction lets row r of the next block's
+prediction into the slot being written once that slot's row r has left.
 
 A picture start costs the drain and the first refill, because the refill of the
 new picture must wait until the old one is written. The write response latency
@@ -398,8 +410,9 @@ cycles from the first P row to the first coefficient row, so the planned
 schedule above does not hold as it stands. What the rate depends on is the
 period of a run of intra blocks, each waiting for its predecessor's edges. The
 testbench's ``intra_loop`` run measures it on the RTL: 52 cycles for an intra
-block after an intra block and 54 after an inter block (run record "First
-testbench runs"), against the 80 that the rate model charges. The measured
+block after an intra block and 52 after an inter block (run release-1.4),
+against the 80 that the rate model charges. The case itself holds the loop to
+the 52 and 54 cycles first measured (run record "First testbench runs"). The measured
 unit latencies are 3 cycles from stored edges to the first P row, 18 in the
 forward transform, 3 each in the quantizer and dequantizer, 11 in the inverse
 transform and 1 from the last residual column to the stored edges.
@@ -445,6 +458,9 @@ that leaves 3 x 64 = 192 cycles, from which the column's 48 beats and about four
 cycles of address and bank queueing come off. The refill therefore tolerates
 about 140 cycles of AXI read latency, against the fabric's stated 128 cycles
 from the address handshake to the first beat, a margin of 12 cycles (estimate).
+Window reads have priority over the refill's bank writes, so the refill's data
+land later than this count when reads are dense, and at exactly 16 cycles a
+block an occasional macroblock can then wait a few cycles for its column.
 To cover that latency the read master needs up to nine refill bursts
 outstanding.
 
