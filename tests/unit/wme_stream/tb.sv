@@ -127,6 +127,8 @@ module tb;
     .enable(enable),
     .commit_request(commit_request),
     .commit_taken(commit_taken),
+    // no write-back here, so every begun picture counts as written
+    .written_pictures(u_ingress.picture_seq + 4'd1),
     .par_valid(par_valid),
     .par_ready(par_ready),
     .par_header(par_header),
