@@ -29,3 +29,5 @@ release-1.2,final,62.7,0.00,12.2,0,0,0,24684,120891,fde1f68
 stream-gates,final,34.8,0.00,10.2,0,0,,22921,103658,4085bb1
 chains-frozen,final,43.0,0.00,10.1,0,0,,22921,103118,c216e7d
 release-1.3,final,43.0,0.00,10.1,0,0,0,22921,103118,45f62d3
+pace-and-pictures,final,42.3,0.00,11.2,0,0,0,22900,103578,fd34274
+release-1.4,final,42.3,0.00,11.2,0,0,0,22900,103578,fd34274
