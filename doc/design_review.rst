@@ -442,7 +442,7 @@ from its own power-on.
      - Each gate's enable is the stage's exact load condition and the hold
        multiplexers behind it are removed, so a stage loads only through its
        gate and a wrong enable changes the data.
-     - mutants on the RTL (93.3%, three survivors listed in the README)
+     - mutants on the RTL (93.3%, survivors listed in the README)
    * - 37
      - layout
      - Scan stitching gave the chains their ports in order of their mean x, so

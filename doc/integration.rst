@@ -10,6 +10,46 @@ what the chip must provide and what the block's views assume. Port names,
 stream formats and registers are in the interface document, and the sizes
 behind them are derived in the specification.
 
+Changes in release 1.4
+======================
+
+Release 1.4 is a new layout from synthesis on the same floorplan and pins,
+with four faults of release 1.3's RTL mended (design review, rows 38 to 41).
+The register map and the ports are unchanged. For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - function
+     - an inter picture after 15 or more pictures without inter blocks now
+       refills its window and waits for earlier writes; a picture's first
+       refill waits for every earlier picture's write responses however late
+       they come; ``par_ready`` stays low through a re-encoder stall once
+       ``ENABLE`` is cleared
+   * - parser port
+     - a header beat waits, with ``par_ready`` low, while 15 earlier pictures
+       are not all written (interface, Parser stream)
+   * - rate
+     - an inter block takes 16 cycles in steady state (19 in release 1.3); the
+       reference workload runs at 20.5 cycles a block (23.1)
+   * - outline, pins, pin order, LEF abstract
+     - none; the LEF and the pin table equal release 1.3's
+   * - placed cells, GDS, netlist, SPEF, Liberty models
+     - new: 103,578 cells placed, 17,704 um2 of cells
+   * - scan
+     - the same 16 chains, clocks and polarities; the chains' contents are
+       new, so patterns must be generated again from the new chain list
+   * - ports timed on the netlist
+     - ``rst_n``, ``scan_in[12]``, ``scan_out[12]`` and ``axr_rready`` (see
+       Timing models)
+   * - power
+     - 65.7 mW on the reference workload (62.7 mW in release 1.3), because
+       the same work takes 11% less time; the workload's energy fell from
+       11.9 uJ to 11.0 uJ
+
 Changes in release 1.3
 ======================
 
@@ -131,8 +171,8 @@ Clocks and timing
 other. The port budgets of the interface document count from the mean clock
 arrival at the block's registers. The chip must therefore balance its clock
 tree to that arrival, and not to the pin itself. The timing views carry the
-exact insertion. In the release 1.3 sign-off run the mean arrival was
-(release 1.2 in brackets):
+exact insertion. In the release 1.4 sign-off run the mean arrival was
+(release 1.3 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -143,37 +183,37 @@ exact insertion. In the release 1.3 sign-off run the mean arrival was
      - TT
      - FF
    * - ``clk``
-     - 317.9 ps (295.1)
-     - 237.5 ps (220.1)
-     - 191.8 ps (178.0)
+     - 313.9 ps (317.9)
+     - 234.8 ps (237.5)
+     - 190.2 ps (191.8)
    * - ``hclk``
-     - 339.0 ps (321.5)
-     - 251.0 ps (237.3)
-     - 198.7 ps (187.6)
+     - 334.7 ps (339.0)
+     - 247.3 ps (251.0)
+     - 195.5 ps (198.7)
 
-The port registers sit within 30 ps of the mean arrival (22.2 ps at SS in that
+The port registers sit within 30 ps of the mean arrival (18.5 ps at SS in that
 run). The clock gates of release 1.3 sit ahead of the leaves, so the gated
 registers see a later arrival than the port registers, which keep the free
 clock. The SRAM clocks are gated and clocked about 20 to 40 ps before the
 registers at FF, which the timing views already contain. Hold inside the block
-closes with at least 10 ps to spare at FF in both modes (10.1 ps in shift and
-12.1 ps in func in the release 1.3 sign-off run), which leaves room for the few picoseconds
+closes with at least 10 ps to spare at FF in both modes (11.2 ps in shift and
+13.1 ps in func in the release 1.4 sign-off run), which leaves room for the few picoseconds
 by which flat timing at the chip can read worse than the block alone. The
 chip's own hold check should still include the block's paths.
 
 In scan shift both clock pins are driven by the tester at 100 MHz, with
 ``scan_en`` and ``test_mode`` at 1. Every scan chain stays within one clock
 domain, so shift timing does not depend on the skew between the two clock
-pins. Fifteen chains hold 1,771 or 1,772 ``clk`` flops each and one holds the
+pins. Fifteen chains hold 1,771 to 1,773 ``clk`` flops each and one holds the
 99 ``hclk`` flops (98 before release 1.2). Every scan flop inverts, and repair can add inverter pairs,
 so each chain's ``scan_out`` shows its bits either true or inverted. In the
 release 1.1, 1.2 and 1.3 layouts the ``hclk`` chain is chain 12, and chains 3, 9 and 12 give
 their bits true while the others invert them. Since release 1.3 scan stitching
 holds each chain's clock and polarity to a table of release 1.2's chains
-(``flow/scan_frozen.txt``): the ``clk`` chains of 1,772 flops are chains 3 and
-9, and the ``hclk`` chain is true through an inverter ahead of its
-``scan_out`` buffer. Which flops a chain holds, and in what order, follows the
-placement and changed with release 1.3. ``scan_out`` carries the last
+(``flow/scan_frozen.txt``): the true ``clk`` chains, 3 and 9, hold an even
+number of flops, and the ``hclk`` chain is true through an inverter ahead of
+its ``scan_out`` buffer. Which flops a chain holds, and in what order, follows
+the placement and changes with each new layout. ``scan_out`` carries the last
 flop of each chain, so in function mode it is undefined after reset and must
 not be used. Release 1.0 had the ``hclk``
 chain on chain 11 and chains 4, 9 and 11 true, so a test program written for
@@ -230,10 +270,11 @@ Power
 The static IR drop limit of 3% on each rail covers the block alone, fed at its
 M9 supply pins. The chip's own grid drop adds to it, so the chip must budget
 its share above those pins. Each SRAM is taken at 3 mW at full rate. In the
-release 1.3 sign-off run the block drew 62.7 mW at TT on the reference mix
-(1.2 mW of it leakage, 5.4 mW in the clock network, 36.4 mW in the SRAMs, of
-which 24.0 mW is the 3 mW a macro), and the static drop was 1.26%. Release
-1.2 drew 92.9 mW and release 1.0 107.4 mW on the same workload. The SRAM
+release 1.4 sign-off run the block drew 65.7 mW at TT on the reference mix
+(1.2 mW of it leakage, 5.9 mW in the clock network, 37.9 mW in the SRAMs, of
+which 24.0 mW is the 3 mW a macro), and the static drop was 1.35%. Release
+1.3 drew 62.7 mW, release 1.2 92.9 mW and release 1.0 107.4 mW on the same
+workload, which release 1.4 finishes in 11% less time. The SRAM
 clocks are gated by their enables and the stream stages by their valid data,
 so the power follows the load: a workload with more window misses or intra
 blocks draws more, and an idle block draws little beyond its free-running
@@ -275,36 +316,37 @@ port budgets, and compares it with the flat netlist and its SPEF at the same
 corner. The budgets take their reference from a register inside the block at
 the mean clock arrival, so in the context each budget is moved by that
 register's arrival in flat timing (late for setup, early for hold). On the
-release 1.3 layout (run release-1.3) the two agree as follows.
+release 1.4 layout (run release-1.4) the two agree as follows.
 
 =========================  =====  =================  ==================
 Compared                   Ports  Median difference  Largest difference
 =========================  =====  =================  ==================
-Setup slack at SS          631    0.25 ps            0.90 ps
-Hold slack at FF           631    0.17 ps            0.38 ps
-Clock insertion, 2 clocks  8      0.16 ps            0.28 ps
+Setup slack at SS          631    0.18 ps            0.76 ps
+Hold slack at FF           631    0.18 ps            0.41 ps
+Clock insertion, 2 clocks  8      0.08 ps            0.21 ps
 =========================  =====  =================  ==================
 
 The insertion in the models' clock tree path arcs is the earliest and latest
-register without derates (clk 238.4 to 349.4 ps at SS and 141.9 to 209.0 ps at
-FF, hclk 334.5 to 345.4 ps and 194.2 to 202.2 ps). With the derates flat timing
-reads clk 226.3 to 366.6 ps at SS and 134.6 to 219.1 ps at FF.
+register without derates (clk 238.6 to 338.6 ps at SS and 142.3 to 205.9 ps at
+FF, hclk 329.6 to 341.8 ps and 193.0 to 199.7 ps). With the derates flat timing
+reads clk 226.7 to 355.6 ps at SS and 135.1 to 216.2 ps at FF.
 
 Four ports are listed apart, because their worst setup paths end on
 ``set_max_delay -ignore_clock_latency`` bounds, which leave the clock insertion
-out, while a Liberty check arc holds it. ``scan_en`` joined them in release
-1.3: its worst path now runs to the ``hclk`` registers of the register file,
-under the bound of the paths from ``clk`` to ``hclk``. The check compares the
+out, while a Liberty check arc holds it. In the release 1.4 layout the worst
+path of ``axr_rready`` is the one from ``rst_n`` through the AXI read reset
+synchronizer's asynchronous output, under the bound of ``rst_n``, and the
+model agrees with it within 0.2 ps; ``scan_en`` is compared again. The check compares the
 setup of every port on the paths that end on a Liberty check, with the bounds
 set aside on the flat side, and lists these four with their worst paths.
 
 ================  ===============  ================  ==================
 Port              Flat setup (SS)  Model setup (SS)  Model less flat
 ================  ===============  ================  ==================
-``rst_n``         199.5 ps         536.9 ps          +337.3 ps
-``scan_en``       80.9 ps          92.5 ps           +11.6 ps
-``scan_in[12]``   50.7 ps          368.9 ps          +318.3 ps
-``scan_out[12]``  433.7 ps         414.5 ps          -19.2 ps
+``axr_rready``    175.4 ps         175.5 ps          +0.2 ps
+``rst_n``         175.4 ps         508.7 ps          +333.3 ps
+``scan_in[12]``   57.1 ps          372.1 ps          +315.0 ps
+``scan_out[12]``  407.7 ps         384.5 ps          -23.2 ps
 ================  ===============  ================  ==================
 
 The check fails when any other port or clock differs by more than 2 ps, and
@@ -320,24 +362,34 @@ Known weaknesses
   the IR drop.
 * The timing models carry the block's clock insertion in every arc, so the
   four ports whose worst paths the constraints bound with ``set_max_delay
-  -ignore_clock_latency`` (``rst_n``, ``scan_en``, and ``scan_in[12]`` and
-  ``scan_out[12]`` of the hclk scan chain in func mode) read up to 337 ps more
-  setup slack from the model than in flat timing. Time these four on the flat
-  netlist (see Timing models).
+  -ignore_clock_latency`` (``rst_n``, ``axr_rready``, and ``scan_in[12]`` and
+  ``scan_out[12]`` of the hclk scan chain in func mode) can read up to 333 ps
+  more setup slack from the model than in flat timing. Time these four on the
+  flat netlist (see Timing models).
 * DRC is judged on a sample of the die's 10 um windows. Three draws of 126 of
-  the 630 windows each have passed on the release 1.3 layout, so 378 or fewer
+  the 630 windows each have passed on the release 1.4 layout, so 378 or fewer
   windows have been checked.
-* The equivalence of the final netlist with the RTL leaves 1,343 of 81,048
+* The equivalence of the final netlist with the RTL leaves 1,373 of 81,072
   compare points, in the dequantizer's products, to random simulation.
 * With ``hclk`` stopped while ``rst_n`` is low, the power-up case runs on the
   netlists from four random two-state starts only, since a four-state start
   keeps the stopped domain unknown whatever the logic. The RTL run forces the
   AHB side into every powered-up state instead.
-* Three mutants of the RTL survive the testbench (``wme_fetch.sv`` line 64,
-  ``wme_window.sv`` line 60, ``wme_writeback.sv`` line 341) and have no better
-  test. The last changes ``axw_bready`` only in the cycles just after
-  ``rst_n`` rises; the other two were not analysed.
-* Hold closes at FF by 10.1 ps in shift and 12.1 ps in func. The margin costs
-  5,593 delay cells (3,251 in release 1.2), since about 1,700 bits pass
-  between leaves of different clock gates, and 2,029 of them sit on scan links
-  inside a clock leaf.
+* Four mutants of the RTL survive the testbench (``wme_fetch.sv`` line 64,
+  ``wme_window.sv`` line 60, ``wme_writeback.sv`` line 341, ``wme_merge.sv``
+  line 221). The third changes ``axw_bready`` only in the cycles just after
+  ``rst_n`` rises. The fourth removes the guard of the merge's skid entry,
+  which no input of the block can fill, because the forward transform stops
+  before the change stream backs up; the stream unit bench, which holds the
+  dequantizer's ready low at random, catches it. The first two were not
+  analysed.
+* Hold closes at FF by 11.2 ps in shift and 13.1 ps in func. The margin costs
+  5,403 delay cells (3,251 in release 1.2), since many bits pass between
+  leaves of different clock gates, and 1,318 of them sit on scan links inside
+  a clock leaf.
+* A header waits while 15 earlier pictures are not all written, so a picture
+  sent without all its macroblocks, which is never written, stops the input
+  for good after 15 such pictures.
+* At exactly 16 cycles an inter block the window refill has little lead to
+  spare, so a stream whose refills meet many window reads can lose a few
+  cycles a macroblock (specification, Reach and lead).
