@@ -783,7 +783,7 @@ every flop.
 
 The two clock trees are separate on the chip and nothing balances them against
 each other, so no chain passes between the domains: fifteen chains hold the
-``clk`` flops (1,771 or 1,772 each) and one holds the 99 ``hclk`` flops. Shift
+``clk`` flops (1,771 to 1,773 each) and one holds the 99 ``hclk`` flops. Shift
 timing then does not depend on the skew between the two clock pins, and no
 lock-up latch is needed.
 
