@@ -16,22 +16,23 @@ The picture shows the signal wiring of the release 1.4 layout (run release-1.4);
 into `final/wme_small.png` of its build folder, and `doc/layout.png` is that
 file from the release run's build.
 
-**Release 1.4 is commit fd34274** (tag release-1.4, run record release-1.4).
-It mends four faults of release 1.3's RTL (design review, rows 38 to 41) in a
-new layout from synthesis on the same outline, pins and pin order. An inter
-picture after 15 or more pictures without inter blocks refills its window
-again, a picture's first refill waits for every earlier picture's writes
-however late their responses come, `par_ready` stays low through a re-encoder
-stall once `ENABLE` is cleared, and a steady inter block takes 16 cycles
-instead of 19. The testbench has one more run, of six cases, each of which
-fails on release 1.3's RTL. On a clean clone beside the project with an empty
-build folder, `make signoff THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release`
-built the layout from synthesis, ran the whole sign-off command on it with
-`--release`, which ended in SIGNOFF PASS (31 passed, the lock and the record compared, all seven planted faults caught), and then every own
-check (17 pass), and exited with 0. The LEF, pin table, register map, scan
-ports and each chain's clock and polarity are release 1.3's; the placed cells,
-the chains' contents, the GDS, netlist, SPEF and timing models are new
-(`doc/integration.rst`, Changes in release 1.4).
+**Release 1.4 is commit fd34274** (tag release-1.4, run record release-1.4). It
+mends four faults of release 1.3's RTL (design review, rows 38 to 41) in a new
+layout from synthesis on the same outline, pins and pin order. An inter picture
+after 15 or more pictures without inter blocks refills its window again, a
+picture's first refill waits for every earlier picture's writes however late
+their responses come, `par_ready` stays low through a re-encoder stall once
+`ENABLE` is cleared, and a steady inter block takes 16 cycles instead of 19.
+The testbench has one more run, of six cases, each of which fails on release
+1.3's RTL. On a clean clone beside the project with an empty build folder,
+`make signoff THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` built the
+layout from synthesis, ran the whole sign-off command on it with `--release`,
+which ended in SIGNOFF PASS (31 passed, the lock and the record compared, all
+seven planted faults caught), and then every own check (17 pass), and exited
+with 0. The LEF, pin table, register map, scan ports and each chain's clock and
+polarity are release 1.3's; the placed cells, the chains' contents, the GDS,
+netlist, SPEF and timing models are new (`doc/integration.rst`, Changes in
+release 1.4).
 
 **Release 1.3 is commit 45f62d3** (tag release-1.3, run record release-1.3).
 It loads every stream stage, the AXI units, the `clk` side of the register
@@ -40,17 +41,17 @@ condition, which took the power on the reference workload from 92.9 mW to
 62.7 mW, and it holds each scan chain's clock and `scan_out` polarity to
 release 1.2's (`flow/scan_frozen.txt`).
 
-**Release 1.2 is commit fde1f68** (tag release-1.2, run record release-1.2).
-It is release 1.1 with one functional change, made as an ECO on release 1.1's
+**Release 1.2 is commit fde1f68** (tag release-1.2, run record release-1.2). It
+is release 1.1 with one functional change, made as an ECO on release 1.1's
 routed layout: the AHB side of the register crossing raises a request to the
-`clk` side only for an access that it took from the bus, so the chip may
-assert either reset first at power-up. Its patch, ECO script and make targets
-stay in `eco/`, and its sign-off configuration in `signoff/wme_eco.toml`,
-outside the build and CI; they run at fde1f68. It is built from its tag: in a clean clone of tag release-1.2
-with `build/` linked to an empty cache folder, `make signoff THREADS=4` builds
-release 1.1's layout, the ECO on it and its package in `build/wme_eco`; run
-record release-1.3 gives such a rebuild (run release-1.2-rebuilt), whose
-final DEF equals the release 1.2 run's.
+`clk` side only for an access that it took from the bus, so the chip may assert
+either reset first at power-up. Its patch, ECO script and make targets stay in
+`eco/`, and its sign-off configuration in `signoff/wme_eco.toml`, outside the
+build and CI; they run at fde1f68. It is built from its tag: in a clean clone
+of tag release-1.2 with `build/` linked to an empty cache folder, `make signoff
+THREADS=4` builds release 1.1's layout, the ECO on it and its package in
+`build/wme_eco`; run record release-1.3 gives such a rebuild (run
+release-1.2-rebuilt), whose final DEF equals the release 1.2 run's.
 
 **Release 1.1 is commit 250d095** (tag release-1.1, run record release-1.1).
 It clocks each SRAM only in the cycles that read or write it, which took the
@@ -142,23 +143,22 @@ cell count. What release 1.4 leaves open:
 - The equivalence of the final netlist with the RTL leaves about 1,370 of
   81,000 compare points, in the dequantizer's products, to 20,000 random
   cycles.
-- Four mutants of the RTL survive the testbench. The one at `wme_merge.sv`
-  line 221 ties the guard of the merge's skid entry to 1. Since the transforms
-  no longer wait for each other, no input of the block fills that entry: a
-  trace with the write-back held back for 2,500 cycles a tile found the
-  forward transform stopped before the change stream could back up, and the
-  top-level case written for it passed on the mutant, so it was not kept. The
-  stream unit bench (`tests/unit/wme_stream`), which holds the dequantizer's
-  ready low at random, fails the mutant; it is not one of the sign-off
-  command's runs. The one at `wme_writeback.sv` line 341 takes the reset off the write
-  response ready register; `axw_bready` is still held low by its own reset
-  synchronizer while `rst_n` is low, and rises a cycle or two earlier after
-  the release, when the fabric, reset with the block, has no response to
-  give, so no output that the interface document defines can tell it from
-  the design (read from the RTL, not simulated). The two in the clamps at
-  `wme_fetch.sv` line 64 (a negative right edge of the fetched span) and
-  `wme_window.sv` line 60 (the rows still to rise) were not analysed, and
-  have no better test.
+- Four mutants of the RTL survive the testbench. The one at `wme_merge.sv` line
+  221 ties the guard of the merge's skid entry to 1. Since the transforms no
+  longer wait for each other, no input of the block fills that entry: a trace
+  with the write-back held back for 2,500 cycles a tile found the forward
+  transform stopped before the change stream could back up, and the top-level
+  case written for it passed on the mutant, so it was not kept. The stream unit
+  bench (`tests/unit/wme_stream`), which holds the dequantizer's ready low at
+  random, fails the mutant; it is not one of the sign-off command's runs. The
+  one at `wme_writeback.sv` line 341 takes the reset off the write response
+  ready register; `axw_bready` is still held low by its own reset synchronizer
+  while `rst_n` is low, and rises a cycle or two earlier after the release,
+  when the fabric, reset with the block, has no response to give, so no output
+  that the interface document defines can tell it from the design (read from
+  the RTL, not simulated). The two in the clamps at `wme_fetch.sv` line 64 (a
+  negative right edge of the fetched span) and `wme_window.sv` line 60 (the
+  rows still to rise) were not analysed, and have no better test.
 - Four ports end on `set_max_delay -ignore_clock_latency` bounds, which the
   Liberty models cannot express: the models read about 315 to 335 ps more
   setup slack than flat timing on `rst_n` and `scan_in[12]`, 23 ps less on
@@ -237,14 +237,14 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
 checks on the RTL, the reset and power-up checks on the RTL (each also on its
-bad input), the flow through global and detailed placement with its own checks (constraints
-read without a warning, no unconstrained endpoint, power grid connected),
-equivalence of the placed netlist with the RTL, the sign-off command's early
-check on the placed layout, the floorplan and scan check (utilization,
-keep-outs, pin sides, macro orientation, routing layers, and the flow's chain
-count and chain table against 16 chains, each on one clock) and the clock
-gating check, each also seen to fail on a bad layout or setting. It takes
-about 25 minutes on 4 threads.
+bad input), the flow through global and detailed placement with its own checks
+(constraints read without a warning, no unconstrained endpoint, power grid
+connected), equivalence of the placed netlist with the RTL, the sign-off
+command's early check on the placed layout, the floorplan and scan check
+(utilization, keep-outs, pin sides, macro orientation, routing layers, and the
+flow's chain count and chain table against 16 chains, each on one clock) and
+the clock gating check, each also seen to fail on a bad layout or setting. It
+takes about 25 minutes on 4 threads.
 
 `make route gds views` builds the routed layout, its GDS and the hand-off
 views (LEF, Liberty at SS and FF, netlist, SPEF, constraints) in `build/wme`.
