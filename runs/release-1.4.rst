@@ -55,7 +55,8 @@ route-picture handoff THREADS=4`` and judged by the whole sign-off command with 
 (run pace-and-pictures). Every check passed but ``rebuilt``, whose two Liberty models
 differed by one group each from the committed ones (release 1.3's); f42715d renews them,
 and fd34274 commits the record. The 17 own checks then passed on the same build, and CI
-(``.ci/run`` with an empty ``HOME``) passed on a clean clone of fd34274 in 12 minutes.
+(``.ci/run`` with an empty ``HOME``) passed on a clean clone of fd34274 in 12 minutes, and
+again on 67f0001, after the documents of the release, in 14 minutes.
 
 Release run
 -----------
