@@ -119,8 +119,12 @@ from its own power-on.
        194, so 48 beats must arrive within 131 cycles, which holds only below
        about 83 cycles of read latency.
      - high
-     - Reach m-3 to m+3 with three lead columns tolerates about 140 cycles,
-       and the fabric is asked for at most 128.
+     - Reach m-3 to m+3 with three lead columns, which cover about 140
+       cycles if the beats land one a cycle, and the fabric is asked for at
+       most 128. Reads take the bank slots first, so at 16 cycles a block the
+       pace holds up to about 120 cycles with random vectors and only 24 to
+       104 when every block reads 13 rows of three words (specification,
+       Reach and lead).
      - latency, workload
    * - 9
      - 1

@@ -30,11 +30,13 @@ The register map and the ports are unchanged. For the chip:
        they come; ``par_ready`` stays low through a re-encoder stall once
        ``ENABLE`` is cleared
    * - parser port
-     - a header beat waits, with ``par_ready`` low, while 15 earlier pictures
-       are not all written (interface, Parser stream)
+     - while 15 earlier pictures are not all written, the port takes a
+       header beat and holds it, with ``par_ready`` low from the next edge
+       until one of them is written (interface, Parser stream)
    * - rate
-     - an inter block takes 16 cycles in steady state (19 in release 1.3); the
-       reference workload runs at 20.5 cycles a block (23.1)
+     - an inter block takes 16 cycles in steady state (19 in release 1.3)
+       while the window refill keeps its lead (see the known weaknesses);
+       the reference workload runs at 20.5 cycles a block (23.1)
    * - outline, pins, pin order, LEF abstract
      - none; the LEF and the pin table equal release 1.3's
    * - placed cells, GDS, netlist, SPEF, Liberty models
@@ -225,15 +227,18 @@ clock and polarity with the table.
 Fabric
 ======
 
-The window prefetch tolerates about 140 cycles of read latency at full rate.
-The fabric must return the first beat of a read burst within 128 ``clk``
-cycles (120 ns) of the address handshake, with the following beats one a
-cycle, and must accept at least 16 outstanding read bursts of one ID. Write
-responses are expected within the same 128 cycles, because a picture's first
-window refill waits for the write responses of the picture before it. Bursts
-are INCR of the full data width and never cross a 4 KB boundary, since every
-transfer lies inside one 256-byte tile. ``ARSIZE``, ``ARBURST``, ``AWSIZE``,
-``AWBURST`` and ``WSTRB`` are not ports and take the fabric's defaults.
+At the full inter pace the window prefetch tolerates about 120 cycles of read
+latency with random vectors, but only 24 to 104 cycles when every block reads 13
+rows of three words, and such a stream takes up to 17 cycles a block at 128
+cycles (specification, Reach and lead). The fabric must return the first beat of
+a read burst within 128 ``clk`` cycles (120 ns) of the address handshake, with
+the following beats one a cycle, and must accept at least 16 outstanding read
+bursts of one ID. Write responses are expected within the same 128 cycles,
+because a picture's first window refill waits for the write responses of the
+picture before it. Bursts are INCR of the full data width and never cross a 4 KB
+boundary, since every transfer lies inside one 256-byte tile. ``ARSIZE``,
+``ARBURST``, ``AWSIZE``, ``AWBURST`` and ``WSTRB`` are not ports and take the
+fabric's defaults.
 
 Encoder settings
 ================
@@ -387,9 +392,12 @@ Known weaknesses
   5,403 delay cells (3,251 in release 1.2), since many bits pass between
   leaves of different clock gates, and 1,318 of them sit on scan links inside
   a clock leaf.
-* A header waits while 15 earlier pictures are not all written, so a picture
-  sent without all its macroblocks, which is never written, stops the input
-  for good after 15 such pictures.
-* At exactly 16 cycles an inter block the window refill has little lead to
-  spare, so a stream whose refills meet many window reads can lose a few
-  cycles a macroblock (specification, Reach and lead).
+* A header waits inside the port while 15 earlier pictures are not all
+  written, so a picture sent without all its macroblocks, which is never
+  written, stops the input for good after 15 such pictures.
+* At the fabric's 128 cycles of read latency the window refill has little
+  lead left at 16 cycles a block. Inter streams with random vectors within 10
+  pixels take 16.00 to 16.07 cycles a block. A stream in which every block
+  reads 13 rows of three words leaves the refill no spare bank slot and takes
+  up to 17 (16.72 to 16.88 in 20 streams). Both figures come from run
+  probes-release-1.4 (specification, Reach and lead).

@@ -167,12 +167,16 @@ header beat leaves on ``enc_`` after every block of the previous picture and
 before the first block of its own. The header does not wait for a block behind
 it, so a header that took a commit ends the shadow lock on its own.
 
-A header beat waits at the port, with ``par_ready`` low, while 15 earlier
-pictures are begun and not all written, that is, while the last write response
-of 15 pictures is still to come. Only very small pictures or very slow write
-responses meet this, and a commit that such a header took keeps the shadow lock
-while it waits. A picture must bring all its macroblocks, because one that
-stops short is never written and so counts against the 15 for good.
+While 15 earlier pictures are begun and not all written, that is, while the last
+write response of each is still to come, the port takes a header beat and holds
+it, and ``par_ready`` is low from the next ``clk`` edge until one of them is
+written. No beat moves in between. After a header taken with 14 such pictures,
+``par_ready`` is low for one cycle while the header passes on. Only very small
+pictures or very slow write responses meet this. A ``COMMIT`` request applies at
+that header's handshake, as for any header (see Where requests meet), and the
+commit keeps the shadow lock while the header waits. A picture must bring all
+its macroblocks, because one that stops short is never written and so counts
+against the 15 for good.
 
 The ingress follows its own beat count on malformed input, so the 15 beats
 after a block's first beat are taken as levels whatever ``par_header`` and

@@ -188,12 +188,12 @@ other pictures::
    intra share        = 1/60 + (59/60) x 10%         = 11.5%
    average needed     = 0.885 x 16 + 0.115 x 80      = 23.36 a block
 
-An inter block takes 16 cycles at four lanes, and we charge an intra block the
-full intra loop budget of 80 cycles. Against the target of 24 cycles a block,
-0.64 cycles a block are left (307 cycles a macroblock row, 20,890 a picture)
-for row and picture starts, window misses and bank conflicts. The workload run
-of the testbench measures the figure on a stream with the reference mix at full
-width.
+An inter block takes 16 cycles at four lanes while the window refill keeps its
+lead (see Reach and lead), and we charge an intra block the full intra loop
+budget of 80 cycles. Against the target of 24 cycles a block, 0.64 cycles a
+block are left (307 cycles a macroblock row, 20,890 a picture) for row and
+picture starts, window misses and bank conflicts. The workload run of the
+testbench measures the figure on a stream with the reference mix at full width.
 
 The lane count must divide the 64 levels of a block, so it can be 2, 4 or 8.
 With the intra block still charged 80 cycles, the average at each count is::
@@ -250,12 +250,21 @@ steps for a 1080p picture are (estimate):
 
 In steady state the next block's first level change would come about 45 cycles
 after that first beat, so a picture start loses about 450 cycles, or 0.014
-cycles a block. That is about 2% of the margin. Bank conflicts cost nothing at
-the worst case (see the window section). The rest of the margin, about 0.63
-cycles a block, covers misses. An isolated miss costs about 30 cycles at the
-mix's pace, so the rate holds with about 2% of blocks missing one at a time. A
-run of misses costs about 170 cycles each, so the rate holds with up to 0.37%
-of blocks (one in 270) missing back to back.
+cycles a block. That is about 2% of the margin. The rest, about 0.63 cycles a
+block, covers bank conflicts and misses.
+
+Bank conflicts cost nothing while the window refill keeps its lead. At the
+fabric's 128 cycles of read latency they cost up to 0.07 cycles a block with
+random vectors, and up to 0.9 when every block reads 13 rows of three words
+(Reach and lead). Charged as above, such a stream would use more than the whole
+margin. The intra loop measures 52 cycles rather than the 80 charged (run
+release-1.4), though, so the reference mix would still run at about 0.885 x
+16.9 + 0.115 x 52 = 21 cycles a block (estimate).
+
+An isolated miss costs about 30 cycles at the mix's pace, so the rate holds with
+about 2% of blocks missing one at a time. A run of misses costs about 170 cycles
+each, so the rate holds with up to 0.37% of blocks (one in 270) missing back to
+back.
 
 Intra loop
 ==========
@@ -448,21 +457,56 @@ Reach and lead
 
 Macroblock m reads tile columns m-3 to m+3. With the filter's two pixels on the
 left and three on the right, a block reaches vectors whose whole-pixel part is
--46 to +45 horizontally and -14 to +13 vertically. The encoder's motion search
-must stay within this reach for full rate.
+-46 to +45 horizontally and -14 to +13 vertically. A block whose vector
+leaves this reach is a miss (see Misses), so the encoder's motion search must
+stay within it for full rate.
 
 The other three columns are the prefetch lead. The slot of column m-3 frees when
 macroblock m has finished its reads, and it is refilled with column m+7, which
 macroblock m+4 reads first. At the full inter pace of 64 cycles a macroblock
-that leaves 3 x 64 = 192 cycles, from which the column's 48 beats and about four
-cycles of address and bank queueing come off. The refill therefore tolerates
-about 140 cycles of AXI read latency, against the fabric's stated 128 cycles
-from the address handshake to the first beat, a margin of 12 cycles (estimate).
-Window reads have priority over the refill's bank writes, so the refill's data
-land later than this count when reads are dense, and at exactly 16 cycles a
-block an occasional macroblock can then wait a few cycles for its column.
-To cover that latency the read master needs up to nine refill bursts
-outstanding.
+that leaves 3 x 64 = 192 cycles. If the column's 48 beats landed one a cycle,
+after about four cycles of address and bank queueing, the refill would tolerate
+about 140 cycles of AXI read latency. To cover that latency the read master
+needs up to nine refill bursts outstanding.
+
+Window reads have priority over the refill's bank writes, though, so a column
+lands at the pace of the slots that the reads leave free (see Bank slots), and
+the lead covers less latency than that count. With random quarter-pel vectors,
+which read the bank table's average, a stream keeps 16 cycles a block up to 120
+cycles of latency and takes 16.00 to 16.07 at the fabric's stated 128 cycles
+from the address handshake to the first beat. When every block reads 13 rows of
+three words, the reads take 10 slots a block in three of the banks and leave the
+refill exactly the 6 that it needs there. The refill then has no spare slot in
+those banks, so a column that lands late holds up the macroblocks that read it.
+Such a stream keeps 16 cycles a block only up to 24 to 104 cycles of latency,
+depending on its vectors, and at 128 cycles it takes up to 17 cycles a block.
+
+.. list-table:: Inter pace against read latency, 20x4 inter picture after an
+   intra picture, every ready high, macroblock rows 1 to 3 (run
+   probes-release-1.4)
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Reads of every block
+     - Streams
+     - Latency that keeps 16.00 in every stream
+     - At 128 cycles
+     - At 144 cycles
+   * - random vectors within 10 pixels across and 3 or 10 down
+     - 20
+     - 120
+     - 16.00 to 16.07
+     - 16.29 to 16.52
+   * - 13 rows of two words
+     - 10
+     - 128
+     - 16.00
+     - 16.13 to 16.23
+   * - 13 rows of three words
+     - 20
+     - 24 (half of them up to 96)
+     - 16.72 to 16.88
+     - 17.08 to 17.23
 
 Bank slots
 ----------
@@ -487,12 +531,13 @@ slots a block.
      -
      - 16 of 16
 
-Reads have priority, and refill takes the free slots through a short write
-queue per bank. The worst case fills every slot of three banks but never needs
-more, so bank conflicts never slow the stream. Reads average 32 words a block
-for uniformly spread quarter-pel vectors (13 rows in 15 of 16 cases), so the
-average leaves about two slots a bank. Intra blocks read nothing and let the
-queues catch up.
+Reads have priority, and refill takes the free slots through a short write queue
+per bank. The worst case fills every slot of three banks and leaves the refill
+no spare slot there to win back a late column, so a stream of such blocks can
+lose pace at read latencies well under the fabric's 128 cycles (see Reach and
+lead). Reads average 32 words a block for uniformly spread quarter-pel vectors
+(13 rows in 15 of 16 cases), so the average leaves about two slots a bank. Intra
+blocks read nothing and let the queues catch up.
 
 Misses
 ------

@@ -90,7 +90,7 @@ out, since the activity comes from a run without cell delays.
 |---|---|---|---|
 | Function, bit-exact against the model | 12 testbench runs pass (17 cases) | 12 of 12 pass on the RTL, also on the synthesized and final netlists (gatesim 24 of 24); the six cases of the twelfth run each fail on release 1.3's RTL | release-1.4, fd34274 |
 | Sustained cycles a block, reference mix | at most 24 | 20.5 (release 1.3: 23.1) | release-1.4, fd34274 |
-| Inter block pace at four lanes | 16 cycles a block (64 levels / 4 lanes) | 16.00 (`inter_pace`; release 1.3: 19.00) | release-1.4, fd34274 |
+| Inter block pace at four lanes | 16 cycles a block (64 levels / 4 lanes) | 16.00 (`inter_pace`; release 1.3: 19.00). At 128 cycles of read latency, 20 streams with random vectors take 16.00 to 16.07, and 20 in which every block reads 13 rows of three words take 16.72 to 16.88 | release-1.4, fd34274; probes-release-1.4 on the same RTL |
 | Intra loop at four lanes | at most 80 cycles | 52 after intra, 52 after inter | release-1.4, fd34274 |
 | Power, reference workload at TT | at most 86.0 mW (release 1.3 goal) | 65.7 mW (release 1.3: 62.7 mW over 11% more time) | release-1.4, fd34274 |
 | Setup at SS, 0.63 V, 100 C, 941.18 ps | slack at least +30 ps (sign-off margin) | +42.3 ps (clk, the mark stage's strength into its product); +53.9 ps on the `set_max_delay` bounds | release-1.4, fd34274 |
@@ -119,22 +119,24 @@ out, since the activity comes from a run without cell delays.
 | Notch free of cells, wires and straps | none | 0, 0, 0 | release-1.4, fd34274 (`check-targets`) |
 | Hand-off timing models against flat timing (own bound) | within 2 ps at every port and clock pin | setup at SS 0.76 ps, hold at FF 0.41 ps, insertion 0.21 ps at most; 4 ports on delay bounds listed apart | release-1.4, fd34274 (`check-timing-model`) |
 
-The sign-off margins (+30 ps setup, +10 ps hold) are the specification's own,
-on top of the uncertainties, so that flat timing at the chip, which can read a
-few picoseconds worse than the block alone, still closes. The power goal of
-release 1.3 is 7.5% below release 1.2's 92.9 mW on the same workload, mode,
-corner and period; `signoff/wme.toml` holds it as a goal. Every figure comes
-from run release-1.4: the sign-off command's `--release` run and the own
-checks of `make signoff` on the layout of fd34274, built in a clean clone. Run
-pace-and-pictures gave the same figures on the same layout in the project
-folder. DRC is judged on a sample of the die's 10 um windows, a fifth at a
-time. Figures on paths through the SRAMs rest on
-their typical-only timing views and are estimates.
+The sign-off margins (+30 ps setup, +10 ps hold) are the specification's own, on
+top of the uncertainties, so that flat timing at the chip, which can read a few
+picoseconds worse than the block alone, still closes. The power goal of release
+1.3 is 7.5% below release 1.2's 92.9 mW on the same workload, mode, corner and
+period; `signoff/wme.toml` holds it as a goal. Every figure comes from run
+release-1.4: the sign-off command's `--release` run and the own checks of `make
+signoff` on the layout of fd34274, built in a clean clone. The inter pace of
+streams other than `inter_pace` comes from run probes-release-1.4, simulations
+of release 1.4's RTL outside the testbench's runs. Run pace-and-pictures gave
+the same figures on the same layout in the project folder. DRC is judged on a
+sample of the die's 10 um windows, a fifth at a time. Figures on paths through
+the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Open items
 
 Every target in the table is met on the release 1.4 layout except the plan's
-cell count. What release 1.4 leaves open:
+cell count, and at the fabric's read latency not every inter stream keeps the
+pace of 16 cycles a block (below). What release 1.4 leaves open:
 
 - The SRAM views are the kit's typical-only fakeram and fakeregfile macros, so
   the timing of paths through the SRAMs, their power (and so the power saved by
@@ -170,14 +172,16 @@ cell count. What release 1.4 leaves open:
 - The scan chains keep release 1.2's ports, clocks and polarities, but their
   contents change with each layout, so a test program must take its patterns
   from the new chain list.
-- The inter pace is checked on one stream (`inter_pace`, 16.00). At exactly
-  16 cycles a block the window refill has little lead to spare, so a stream
-  whose refills meet many window reads can lose a few cycles a macroblock
-  (specification, Reach and lead); three inter streams made outside the
-  project's cases ran at 16.00 to 16.04 and were not kept.
-- A header waits while 15 earlier pictures are not all written, so a picture
-  sent without all its macroblocks, which the interface forbids, stops the
-  input for good after 15 of them.
+- The inter pace is checked by the testbench on one stream (`inter_pace`,
+  16.00). At the fabric's 128 cycles of read latency the window refill has
+  little lead left at 16 cycles a block, so other streams with random vectors
+  take 16.00 to 16.07 cycles a block. When every block reads 13 rows of three
+  words, the reads leave the refill no spare bank slot, and such streams take
+  up to 17 (16.72 to 16.88 in 20 streams, run probes-release-1.4,
+  specification, Reach and lead). The probe streams are not testbench cases.
+- A header waits inside the port while 15 earlier pictures are not all
+  written, so a picture sent without all its macroblocks, which the interface
+  forbids, stops the input for good after 15 of them.
 - Run in the simulator of `tools/README.rst`, the `reset_clk` and `reset_ahb`
   cases fail on a `STATUS` poll around a reset (`reset_clk` with release 1.3's
   testbench too, run by hand); the sign-off command runs the testbench in
